@@ -1,0 +1,751 @@
+Rawlins-CW specification
+========================
+
+Rawlins-CW is the enqueue cell writer of one egress quarter of a 51.2 Tb/s
+traffic manager. A chip holds four of them, one for each quarter of 32 ports of
+400GbE with eight classes each, so each writer serves 256 queues. In every
+``clk_core`` cycle the writer takes up to eight cells from the ingress crossbar,
+links each into its queue, and writes it to one of 16 buffer banks. Queues are
+linked lists of four-cell blocks, and the dequeue side supplies free blocks.
+The writer is one flat block, ``cell_writer``, in ASAP7 with ten SRAM macros. It
+closes at 900 MHz, and a timing ECO of the routed design runs it at 935 MHz.
+
+The ports, the configuration registers and every rule that you can observe at
+the ports are given in the interface specification. This document describes
+how the writer is built and placed.
+
+No synthesis, layout or simulation has been run for this revision of the
+specification. Figures marked *planned* are targets that the first synthesis
+fixes, and figures marked *estimate* rest on the fake SRAM views or on cell
+counts that are not yet measured.
+
+
+Function
+--------
+
+Each lane holds its cells in a two-entry skid buffer. The queue grouping stage
+compares the queue numbers of the eight lane heads, forms a group for each queue,
+and gives each cell its rank inside the group with a running adder over the
+earlier lanes. The rank places the cell in a slot after its queue's tail fill.
+The tail state of every queue (tail block, head block, fill and cell count) is
+held in eight tail banks, one for each value of ``queue[2:0]``. A queue that has
+issued and whose state has not yet been written back is in flight. Its newest
+state is forwarded from the pipeline, so only a queue that is not in flight
+reads its tail bank.
+
+When a group overflows its tail block, the allocator takes new blocks from a
+pointer window, which is filled from a free-block prefetch queue in two SRAM
+macros. The allocator forms each cell's address and one link record for each
+new block. The bank router then moves each cell through a FIFO for its lane and
+an 8-to-16 crossbar into a write queue for its buffer bank, and each bank
+writes one cell a cycle.
+
+Nothing after the issue decision stalls. Every resource that a cell needs later
+(a lane FIFO credit, a write-back entry, free block pointers) is reserved when
+its group issues, so the tail-state loop never waits.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Unit
+     - Modules
+     - Work
+   * - Lane intake
+     - ``cw_lane_intake``, ``cw_config``
+     - Skid buffers, the age of every waiting cell, configuration decode,
+       queue enables sampled at a packet's first cell, ``arr_ready``
+   * - Queue grouping and issue
+     - ``cw_issue``
+     - Queue compares, groups and ranks, in-flight lookup, tail bank read
+       arbitration, resource checks, the issue decision
+   * - Tail-state engine
+     - ``cw_tail_state``, ``cw_tail_bank``
+     - Bank reads, forwarding, new fill, count and overflow, the write-back
+       buffer, bank clear after reset
+   * - Block allocator
+     - ``cw_allocator``, ``cw_pointer_window``
+     - Pointer ranges for each group, cell addresses, link records
+   * - Prefetch queue
+     - ``cw_prefetch_queue``, ``cw_prefetch_ram``
+     - Asynchronous FIFO of free block pointers, the level and
+       ``fr_request``
+   * - Payload pipeline
+     - ``cw_payload_pipe``
+     - Carries each issued cell's ``sop``, ``eop`` and descriptor to the
+       router, aligned with its address
+   * - Bank router
+     - ``cw_bank_router``, ``cw_lane_fifo``, ``cw_bank_queue``
+     - Lane FIFOs and credits, the crossbar, bank write queues, output
+       registers
+   * - Reset control
+     - ``cw_reset_control``, ``cw_reset_sync``
+     - Both resets and the handshake between the domains
+
+``cw_sync``, ``cw_reset_sync``, ``cw_clock_gate``, ``cw_tail_bank`` and
+``cw_prefetch_ram`` are wrappers, so that every synchronizer, clock gate and
+SRAM stands in one place. The top module ``cell_writer`` holds only instances
+and port wiring. Its parameter ``BANK_QUEUE_DEPTH`` is passed down and never
+overridden by an instance.
+
+
+Pipeline
+--------
+
+Every stage runs on ``clk_core`` except the write side of the prefetch queue.
+The table counts rising edges from the edge that transfers a cell on its lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 20 62
+
+   * - Stage
+     - Edge
+     - Unit
+     - Work
+   * - IN
+     - 0
+     - Lane intake
+     - The cell enters the skid buffer. Configuration cells are decoded and
+       consumed here.
+   * - GM
+     - 1
+     - Grouping and issue
+     - 28 pairwise queue compares, groups, ranks and group sizes, in-flight
+       lookup, bank read arbitration, credit, write-back and pointer checks.
+       The issue decision is registered.
+   * - RD
+     - 2
+     - Tail-state engine
+     - The issued set sits in registers, which drive the bank read address and
+       enable straight into the macro. The macro reads at this edge.
+   * - TS
+     - 3
+     - Tail-state engine
+     - Bank read data or the forwarded state, new fill, count and open bit, new
+       blocks for each group (0 to 2), running adder of new blocks over the
+       groups
+   * - AL
+     - 4
+     - Allocator
+     - Each group's range of pointers from the window, cell addresses, final
+       state to the write-back buffer. The link records leave from these
+       registers.
+   * - XB
+     - 5 to 7
+     - Bank router
+     - Lane FIFO (5), bank write queue (6), output register (7)
+
+The buffer samples the bank write at edge 8, so a cell that meets no conflict
+takes 8 cycles from lane to bank write. The limit in the interface
+specification, section Performance, leaves two cycles, which can pay for
+splitting GM if its path proves too long.
+
+Queue order and issue
+~~~~~~~~~~~~~~~~~~~~~
+
+A head is blocked while an earlier cell of its queue waits in another lane,
+either as a held head or behind a head, where earlier means an earlier cycle or
+the same cycle on a lower lane. The intake keeps an age matrix over the waiting
+cells for this check. A group is formed from the unblocked heads of one queue
+and issues whole or not at all.
+
+A group's leader needs a tail bank read unless its queue is in flight. When
+several groups need a read in one bank, a held group wins over a new one, and
+the others are held for the next cycle with their lanes, while the lanes whose
+groups issue go on. The lanes therefore drift out of step, so that the starts
+of eight-cell bursts stop colliding.
+
+A group also waits when its lane has no router credit, when its queue is not in
+flight and its bank's write-back buffer has no free entry, or when the pointer
+window cannot cover eight more blocks beyond those already reserved.
+
+Tail state
+~~~~~~~~~~
+
+Tail bank *t* (a ``fakeregfile_32x46``) holds the 32 queues whose number ends in
+*t*, at the address ``queue[7:3]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Field
+     - Bits
+     - Meaning
+   * - tail
+     - [45:30]
+     - Current tail block
+   * - head
+     - [29:14]
+     - First block since the queue opened
+   * - fill
+     - [13:12]
+     - Cells in the tail block, less one
+   * - count
+     - [11:1]
+     - Cells enqueued, modulo 2048
+   * - open
+     - [0]
+     - The queue holds a block. It stays 1 until a core reset.
+
+The fill and the overflow decision close within one cycle, so that a group of
+the same queue in the next cycle sees them. A forwarded copy into the TS input
+register carries fill, count and open only. The tail, head and previous tail of
+a queue whose last group took a block are taken in AL from that group's AL
+result one cycle later (an AL-to-AL bypass), because the new pointer is chosen
+only in AL. The newest in-flight state is copied at the end of the RD cycle, so
+the forwarding source may retire at once. The bank's read data are valid only
+in the cycle after the read.
+
+Updates go to a coalescing write-back buffer of six entries in each bank. An
+update to a queue that already holds an entry overwrites it, and only a group
+whose queue is not in flight needs a free entry. Each bank writes one entry a
+cycle, chosen a cycle ahead so that the macro's write pins are driven from
+flops. An entry is written and freed only when its queue is not in RD, TS or AL
+and has not issued again. The lookup of a waiting group is no hit.
+
+When a group waits for an entry in bank *t*, the queue of that bank's oldest
+entry may not issue until that entry has been written and freed, and the freed
+entry goes to the group that has waited longest. This bounds the wait.
+
+After a core reset the banks are cleared in 32 cycles, one address a cycle in
+all eight banks, and ``arr_ready`` stays low until then.
+
+Block allocation and the prefetch queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prefetch queue is an asynchronous FIFO in two ``fakeregfile_128x64``
+macros, written on ``clk_dq`` and read on ``clk_core``. Each refill word holds
+four pointers and goes to the two macros in turn, so one read of both macros (a
+pair) gives eight pointers. The Gray-coded write and read pointers cross through
+two-flop synchronizers as whole buses. Read data arrive two cycles after the
+read request (address flop, then macro read).
+
+The pointer window is 56 entries of registers. Each group takes a contiguous
+range of the window, starting at its running-adder sum of the new blocks of the
+groups before it, and pointers leave in the order received. The window requests
+a pair whenever 56 less the pointers that it holds and the pointers of the
+reads in flight is at least eight.
+
+The level is computed in the core from the prefetch queue and the window,
+compared with the two marks to set or clear a request bit, and the bit is
+synchronized into ``clk_dq`` and registered there as ``fr_request``.
+
+Bank router
+~~~~~~~~~~~
+
+Each lane's cells enter a FIFO of six entries at the router. The issue stage
+holds a credit counter for each lane, which starts at six, and issues a head
+only with a credit. Each bank's write queue holds ``BANK_QUEUE_DEPTH`` entries
+and accepts, in each cycle, as many lane FIFO heads as it has free entries,
+counting the entry that leaves in the same cycle, with round-robin priority
+among the lanes. The credit returns through a register when an entry leaves a
+lane FIFO, so a full bank queue holds back only the lanes that wait for that
+bank. Bank writes of one queue may leave in any order, because their addresses
+differ.
+
+The issue decision must count a credit that returns in the same cycle. One more
+cycle in the credit loop would cap each lane at six cells in seven cycles, 8 x
+6 / 7 = 6.9 cells a cycle, below the burst target.
+
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Size
+     - Value
+     - Derivation
+   * - Skid buffer
+     - 2 a lane
+     - ``arr_ready`` is registered, so one entry takes the cell that arrives
+       while ready falls.
+   * - Pointer window
+     - 56
+     - 8 for a new issue, 24 for the groups in RD, TS and AL (3 x 8), and 24
+       for the three-cycle refill loop (3 x 8): 8 + 24 + 24 = 56
+   * - Write-back buffer
+     - 6 a bank
+     - A new queue holds its entry from issue through RD, TS and AL, the cycle
+       in which it is chosen and the cycle of the write, 6 cycles in all. With
+       eight new queues in eight banks in every cycle, each bank needs 6.
+   * - Lane FIFO
+     - 6 a lane
+     - A credit spent at issue (edge 1) returns through a register when its
+       cell leaves the FIFO (edge 6 at the earliest), and the issue decision in
+       the next cycle can use it. That loop of six cycles needs six entries to
+       keep a cell a cycle moving.
+   * - Bank write queue
+     - 1 to 4, planned 2
+     - ``BANK_QUEUE_DEPTH``, set by the depth study below
+   * - Prefetch queue
+     - 1,024 pointers
+     - 2 macros x 128 words x 4 pointers
+   * - Level
+     - at most 1,080
+     - 1,024 in the prefetch queue + 56 in the window
+
+The refill rate covers the demand with margin. The dequeue side can deliver 4
+pointers a ``clk_dq`` cycle, 4 x 800 MHz = 3.2 G pointers/s. At eight cells a
+cycle and four cells a block the writer needs 2 blocks a cycle, 2 x 935 MHz =
+1.87 G pointers/s, so refill exceeds demand by a factor of 1.7. In bursts the
+writer takes up to eight blocks in one cycle (eight one-cell groups that each
+open a block), which the window covers for 56 / 8 = 7 cycles.
+
+The reset low mark of 64 pointers covers the refill loop. From the level
+crossing the mark, ``fr_request`` reaches the port within about 7 core cycles,
+the word's write and the crossing of the write pointer take about 5, and the
+read about 3, so about 15 ``clk_core`` cycles pass, in which the writer uses
+about 30 pointers at 2 a cycle. That leaves the dequeue side about 17 cycles to
+answer at full load (estimate).
+
+Depth study
+~~~~~~~~~~~
+
+``BANK_QUEUE_DEPTH`` moves the size most. Each entry step adds 16 x 80 = 1,280
+flops (address, ``sop``, ``eop`` and descriptor in 16 banks) and their
+multiplexers, about 2,500 cells. After the first synthesis, the throughput of
+both workloads in the interface specification, section Performance, is
+measured at each depth from 1 to 4 on the RTL. Among the depths that meet both
+targets, the one whose cell count is nearest 50,000 is set as the top's
+default. No logic is added to reach a size. The study and its figures are kept
+in the run records. Until then the default is 2.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 18 22 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Wrapper
+     - Clocks
+   * - ``fakeregfile_32x46``
+     - 8
+     - 6.08 x 16.80
+     - ``cw_tail_bank``
+     - Read and write on ``clk_core``
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.60
+     - ``cw_prefetch_ram``
+     - Write on ``clk_dq``, read on ``clk_core``
+
+The macros are ASAP7's fake register files, whose views are abstract and typical
+only. Their timing, power and pin figures are estimates. The project's own
+behavioural models (simulation only) follow the LEF's pins. On a rising
+``wclk`` with ``wen_in`` each bit whose ``wmask_in`` bit is 1 takes ``wdata_in``,
+and on a rising ``rclk`` with ``ren_in`` the output takes the addressed word,
+valid in the next cycle, and otherwise holds. A read and a write of one address
+on the same edge returns the old word, and the design never relies on that
+case. ``wmask_in`` is tied to all ones.
+
+Every macro input comes straight from a flop inside the wrapper or its caller,
+with no logic between the flop and the pin, because the pins carry 50 ps of
+setup and hold (estimate) and need hold buffers. The flops sit at the macro's
+pin edge.
+
+
+Clocking and resets
+-------------------
+
+``clk_core`` clocks every unit except the write side of the prefetch queue, the
+refill interface and the ``fr_request`` output register, which are on
+``clk_dq``. The two clocks are asynchronous. Every crossing goes through
+``cw_sync`` (two flops, no reset), and the Gray pointers cross as whole buses.
+
+Each reset port passes through ``cw_reset_sync``, two flops with the reset at
+the data input, so both assertion and release are synchronous. All other
+registers use a synchronous reset, because ASAP7's scan flops have none. In
+``test_mode`` the wrapper passes the raw port instead, so that the scan tester
+controls the reset.
+
+The domains tell each other of a reset as follows:
+
+* ``core_rst_seen_dq`` is the core's synchronized reset, synchronized again
+  into ``clk_dq``. The write pointer clears only while the refill reset and
+  ``core_rst_seen_dq`` are both high.
+* The internal core reset is the synchronized port reset, or ``ack_core`` (the
+  synchronized ``core_rst_seen_dq``), or a two-cycle stretch after both fall.
+  While it is high, the read pointer follows the synchronized write pointer,
+  which empties the queue, and all core state clears.
+* ``fr_ready`` is registered from the absence of a refill reset, the core's
+  active state synchronized into ``clk_dq``, and a queue that is not full.
+
+The core thus leaves its reset only after the refill domain can no longer clear
+the write pointer, and after the synchronized write pointer is stable. A reset
+of one domain alone never clears a Gray pointer. The minimum reset width in the
+interface specification, section Reset, is long enough for both synchronizers
+and the handshake. A one-cycle pulse of ``clk_core`` (1.07 ns) could fall between
+two edges of ``clk_dq`` (1.25 ns), which is why the width is set in cycles of
+both clocks.
+
+Each crossing is bounded at 0.9 ns by ``set_max_delay -ignore_clock_latency``,
+with ``set_false_path -hold``, in both revisions. The bound lies below the faster
+core period of 1.0695 ns, so a Gray pointer's bits arrive within one period of
+each other and a sample is at most one step old.
+
+
+Scan and clock gating
+---------------------
+
+Every flop is on a scan chain except the first stage of each synchronizer. The
+16 chains do not mix clocks. Chains 0 to 14 run on ``clk_core`` and chain 15 on
+``clk_dq``. The scan ports stand in the RTL with the outputs tied low. Flops are
+swapped for scan flops after the floorplan and stitched by location after the
+first global placement. ASAP7's ``SDFHx1`` has only an inverted output, so the
+chains invert between some stages.
+
+With about 13,700 core flops and about 300 on ``clk_dq`` (estimate), a core
+chain holds about 13,700 / 15 = 910 flops, and one load takes about 9.1 us at
+100 MHz. The first synthesis fixes the counts.
+
+Register groups with a common enable, such as skid buffer, lane FIFO, bank
+queue and write-back entries, get a clock gate through ``cw_clock_gate``, an
+``ICGx1_ASAP7_75t_R`` whose ``SE`` is driven by ``scan_en``. In ``func``,
+``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift`` both
+clocks run at 100 MHz, ``test_mode`` is 1 and ``scan_en`` is timed, so that
+neither the reset nor the scan enable keeps one value in every mode.
+
+
+Floorplan
+---------
+
+Die size
+~~~~~~~~
+
+The cells and macros come to about 9,000 um2 (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Item
+     - Area
+   * - 14,000 flops as LVT ``SDFHx1`` (1.35 x 0.27 um)
+     - 14,000 x 0.3645 = 5,100 um2
+   * - 36,000 other cells at about 0.07 um2
+     - 2,500 um2
+   * - 8 tail banks
+     - 8 x 6.08 x 16.80 = 817 um2
+   * - 2 prefetch macros
+     - 2 x 8.36 x 33.60 = 562 um2
+   * - Total
+     - about 9,000 um2
+
+At 46% utilization the core is 9,000 / 0.46 = 19,560 um2. At 1.5:1 with the long
+edges west and east, the width is (19,560 / 1.5)\ :sup:`1/2` = 114.2 um and the
+height 1.5 x 114.2 = 171.3 um. On the ASAP7 grid (rows of 0.27 um, sites of
+0.054 um) the planned core is 2,115 sites by 634 rows, 114.2 um by 171.2 um.
+The first synthesis fixes the figure, and the outline is frozen at RTL freeze.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 14 26
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Pitch
+   * - West
+     - ``arr_*``, 76 a lane, lane 0 at the north
+     - 608
+     - M4, M6
+     - 171.2 / 608 = 0.28 um
+   * - East
+     - ``bw_*``, 81 a bank, bank 0 at the north
+     - 1,296
+     - M4, M6
+     - 171.2 / 1,296 = 0.13 um
+   * - South
+     - ``lw_*`` (544), ``fr_*`` (67)
+     - 611
+     - M5
+     - 114.2 / 611 = 0.19 um
+   * - North
+     - clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 38
+     - M5
+     -
+
+Pins on the long edges use the horizontal layers. The east edge needs the most,
+and alternating between M4 (pitch 0.048 um) and M6 (pitch 0.064 um) gives each
+layer one pin in 0.26 um, about five M4 tracks or four M6 tracks. South and
+north pins use M5 (pitch 0.048 um), four tracks a pin on the south edge, which
+keeps M7 free for the crossing routes. On the south edge the ``fr_*`` pins sit
+below the prefetch macros and the ``lw_*`` pins take the rest of the edge in
+lane order from west to east. The clock pins are at the middle of the north
+edge.
+
+Regions
+~~~~~~~
+
+The regions follow the data flow from west to east. Their widths follow the
+size estimate at 46% utilization, with room between the tail bank columns for
+the banks' pin strips (planned). The tail-state logic that does not fit between
+the columns lies north and south of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Region
+     - Width
+     - Contents
+   * - West strip
+     - 8 um
+     - Lane intake and configuration beside the ``arr_*`` pins, lane 0 at the
+       north
+   * - West centre
+     - 10 um
+     - Grouping and issue
+   * - Centre
+     - 34 um
+     - Tail-state logic between two columns of four tail banks. The payload
+       pipeline runs west to east below the columns.
+   * - Centre to east
+     - 16 um
+     - Allocator and pointer window, with the prefetch macros in the south
+   * - East
+     - 46 um
+     - Lane FIFOs and crossbar, then the 16 bank write queues and output
+       registers in bank order along the edge, each behind its own ``bw_*``
+       pins
+
+Macros
+~~~~~~
+
+Macros keep ASAP7's orientations with their M4 pins on a vertical edge, and sit
+on the manufacturing grid. The tail banks stand in two columns of four in the
+north half of the centre region. The west column is mirrored (``MY``) and the
+east column is not (``R0``), so that every bank's pins face the tail-state
+logic between them. The two prefetch macros stand one above the other at the
+south edge, between the centre and the allocator, mirrored so that their pins
+face the allocator, and above the ``fr_*`` pins.
+
+Each macro has a keep-out of 1 um on every side. Beyond the keep-out on the pin
+edge, a strip at 50% placement density leaves room for the input flops and five
+hold buffers for each input pin. A tail bank has 58 such inputs (read address
+and enable, write address, enable and data), which need 58 x 5 x 0.058 um2 of
+``HB1xp67`` buffers plus 58 x 0.365 um2 of flops, 38 um2 over its 16.8 um edge,
+so the strip is 38 / 16.8 / 0.5 = 4.5 um wide. A prefetch macro has 80 such
+inputs, 52.5 um2 over 33.6 um, so its strip is 3.1 um wide.
+
+Routing and the M7 reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and M7 is vertical. A third of the M7 tracks is reserved
+for routes of the top level that cross the block. The floorplan script draws
+the reservation as routing blockages, one stripe of 20 tracks (1.28 um) in
+every 60 tracks (3.84 um) across the width. That gives 30 stripes and 600 of the
+1,784 tracks, so every placement and global route sees the loss. The bank write
+buses stay short horizontal stubs on M4 and M6 from the east strip to their
+pins. The long north-south distribution inside the router is the lane bus, on M5
+and the free two thirds of M7. The macros block M1 to M4, and M5 to M7 pass
+over them.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - horizontal
+     - Rails along the rows
+   * - M5
+     - vertical
+     - Sparse straps from the rails upward, which also join the macros' M4
+       supply pins
+   * - M6
+     - horizontal
+     - Sparse straps
+   * - M7
+     - vertical
+     - Straps that join M6 to M8, placed between the reserved stripes
+   * - M8
+     - horizontal
+     - Main mesh
+   * - M9
+     - vertical
+     - Main mesh, and the block's supply pins
+
+The pitches are planned with the first placement. The static drop must stay
+within 2.5% on each rail, with 1.5 mW in each SRAM macro (estimate), 15 mW for
+the ten. The via arrays between M6 and M7 and between M8 and M9 need a wider cut
+pitch than the grid generator's default, which breaks the via spacing rules.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_core`` clocks about 13,700 flops (estimate), some of them behind clock
+gates. Its tree starts at the north edge, balances the port registers on the
+west and east edges, and clocks the tail banks' clock pins and the prefetch
+macros' read clock from the register tree, not from a separate macro tree. ``clk_dq`` clocks a few hundred flops and
+the prefetch macros' write clock in the south centre, from a trunk that runs
+down from the north edge. The target skew is under 40 ps at SS on each clock.
+
+
+Timing budget
+-------------
+
+The RTL is designed for the ECO's 1.0695 ns, because the ECO may only resize,
+swap Vt and buffer. Flops are LVT, and SLVT is kept for the worst logic paths,
+since SLVT flops would save about 20 ps each, but 13,000 of them alone would
+break the cap of 25% SLVT cells. The figures below are at SS with 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Register to register
+     - 935 MHz (ps)
+     - 900 MHz (ps)
+   * - Period
+     - 1,069.5
+     - 1,111.0
+   * - Setup uncertainty, 3% of the period
+     - -32.1
+     - -33.3
+   * - Clock skew
+     - -40.0
+     - -40.0
+   * - Derate of 5% on about 200 ps of unshared clock path, launch and capture
+     - -20.0
+     - -20.0
+   * - LVT ``SDFHx1`` setup
+     - -24.0
+     - -24.0
+   * - Left for clock-to-output, logic and wire, derated
+     - 953.4
+     - 993.7
+   * - The same without the 5% derate (/ 1.05)
+     - 908.0
+     - 946.4
+   * - LVT ``SDFHx1`` clock-to-output
+     - -73.0
+     - -73.0
+   * - Logic and wire
+     - 835
+     - 873
+
+The RTL is therefore built for about 830 ps of logic and wire on a register to
+register path, which leaves about 40 ps in the base revision. A clock gate's
+enable needs about 50 ps more setup and sees an earlier clock, so enable paths
+are budgeted at about 780 ps.
+
+A macro read costs 218 ps, plus 10% derate because the fake views are typical
+only, so 240 ps (estimate). A path from a tail bank's read data into the TS
+register has (953.4 - 240) / 1.05 = 679 ps, about 680 ps, of logic and wire. A
+macro input has 50 ps of setup plus 10%, 55 ps, which leaves its flop ample
+time for the hold buffers.
+
+The expected long paths are the grouping and issue stage (compares,
+arbitration, credits and issue), the TS loop from bank data through fill and
+running adder, the window shift in AL and the bank queue enqueue. They are fixed
+in the RTL before closure.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers, and the
+budget allows the registers 30 ps of spread around it. The inside share at
+935 MHz, after the outside delay, uncertainty, spread and derate, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Ports
+     - Outside
+     - Inside
+   * - ``arr_*`` in
+     - 50%, 534.8 ps
+     - (1,069.5 - 534.8 - 32.1 - 30 - 24) / 1.05 = 427 ps from pin to skid
+       flop
+   * - ``bw_*`` out
+     - 35%, 374.3 ps
+     - (1,069.5 - 374.3 - 32.1 - 30) / 1.05 - 73 = 530 ps from register to pin
+   * - ``lw_*`` out
+     - 40%, 427.8 ps
+     - (1,069.5 - 427.8 - 32.1 - 30) / 1.05 - 73 = 479 ps from register to pin
+   * - ``fr_*`` in
+     - 40% of 1.25 ns, 500 ps
+     - (1,250 - 500 - 37.5 - 30 - 24) / 1.05 = 627 ps from pin to flop
+   * - ``fr_*`` out
+     - 40% of 1.25 ns, 500 ps
+     - (1,250 - 500 - 37.5 - 30) / 1.05 - 73 = 577 ps from register to pin
+
+Every input lands in a flop beside its pin and every output leaves from one, so
+each share is mostly wire and one buffer.
+
+
+Size estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Unit
+     - Cells (estimate)
+   * - Bank router with lane FIFOs and write queues
+     - 22,000
+   * - Tail-state engine
+     - 7,000
+   * - Payload pipeline
+     - 6,000
+   * - Allocator and prefetch queue
+     - 5,000
+   * - Grouping and issue
+     - 5,000
+   * - Intake and configuration
+     - 4,000
+   * - Total
+     - about 50,000, of which about 14,000 flops
+
+The planned size is about 50,000 cells. The first synthesis gives the count, and
+with it the die, the chain lengths and the depth study's choice.
+
+
+Revisions
+---------
+
+The base revision signs off at 900 MHz. The ECO revision runs ``clk_core`` at
+935 MHz and keeps the function, floorplan, macros, pins, power grid and clock
+tree of the base. Each ECO round is a script on the routed database that may
+resize, swap Vt within the cap, buffer and move cells locally, touching at most
+4% of the instances over all rounds. Each round is proved equivalent to the
+frozen netlist, signed off again, and recorded with its WNS, TNS and change
+count.
+
+
+Verification
+------------
+
+The tail-state pipeline and the link records are model-checked in Murphi before
+their RTL is written, in the models ``tail_pipeline`` and ``link_records``,
+which the models document describes with what they leave out. The self-checking
+testbench is written from the interface specification and compares the ports
+against a reference model. Its runs and the faults that each one covers are
+listed in the design review.
