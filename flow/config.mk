@@ -1,0 +1,56 @@
+# Rawlins-CW layout settings
+
+REPOSITORY := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design
+export DESIGN_NAME = cell_writer
+export DESIGN_NICKNAME = cell_writer
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(REPOSITORY)/rtl/*.sv))
+export SDC_FILE = $(REPOSITORY)/constraints/cell_writer_func.sdc
+# Leave scan_en and test_mode free, so that shift paths get hold repair too.
+export FLOW_TEST_PINS_FREE = 1
+# LVT comes first, so that registers, clock buffers and hold buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+# Synthesis and the single-corner steps time the slow corner (the flow's default is the fast one).
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# The SRAM views have no layout, so the GDS merge must accept them empty.
+export GDS_ALLOW_EMPTY = fake.*
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+# The timing reports of every stage are replaced by the placement report.
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan
+# The floorplan script sets the outline again on exact grid multiples, so
+# these only give the first, rough one.
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(REPOSITORY)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(REPOSITORY)/flow/scan_swap.tcl
+export PDN_TCL = $(REPOSITORY)/flow/pdn.tcl
+# Rows stop this far from the macros, and the pin sides get a wider soft band.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(REPOSITORY)/flow/scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(REPOSITORY)/flow/cts.tcl
+export POST_CTS_TCL = $(REPOSITORY)/flow/cts_repair.tcl
+# Timing is repaired in the hook, after the constraints are read again for the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow drops SDC_FILE before this stage, so the hook reads the constraints from here.
+export FLOW_CONSTRAINTS = $(SDC_FILE)
+# Pad hold by 10 ps at each corner, for the gap between estimated and extracted wires.
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,82 @@
+# Rawlins-CW placed timing
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set libraries $platform/lib/NLDM
+set_thread_count 4
+
+# Read the slow corner and the placed design, timed at the core period in REPORT_PERIOD (ps)
+foreach vt {LVT RVT SLVT} {
+  foreach file [list asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+      asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib] {
+    read_liberty $libraries/$file
+  }
+}
+read_liberty $libraries/fakeregfile_32x46.lib
+read_liberty $libraries/fakeregfile_128x64.lib
+read_db $::env(FLOW_DB)
+set ::clk_core_period $::env(REPORT_PERIOD)
+read_sdc [file dirname [info script]]/../constraints/cell_writer_func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Summary
+puts "\n== placed timing, slow corner, func mode, clk_core at $::clk_core_period ps"
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Count cells by threshold voltage
+set counts {L 0 R 0 SL 0}
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr counts $vt
+    incr cells
+  }
+}
+dict for {vt count} $counts {
+  puts [format "threshold %-4s %7d cells  %5.1f%%" ${vt}VT $count [expr {100.0 * $count / max(1, $cells)}]]
+}
+
+# Group the failing endpoints by unit
+# A unit is the first level of an instance name; ports count as their interface.
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^([a-z]+)_} $name -> interface] && [llength [get_ports -quiet $name]]} { return "port $interface\_*" }
+  regsub {^\\} $name {} name
+  return [lindex [split $name "./"] 0]
+}
+set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+puts "\n== failing endpoints by unit (start unit -> end unit): count, worst slack ps"
+set groups {}
+foreach path $paths {
+  set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+  set slack [get_property $path slack]
+  if {![dict exists $groups $key]} { dict set groups $key [list 0 $slack] }
+  lassign [dict get $groups $key] count worst
+  dict set groups $key [list [incr count] [expr {min($worst, $slack)}]]
+}
+foreach {key value} [lsort -stride 2 -real -index {1 1} $groups] {
+  puts [format "%-60s %6d %8.1f" $key {*}$value]
+}
+puts "[llength $paths] failing endpoints"
+
+# Worst paths
+puts "\n== worst paths"
+foreach group {clk_core clk_dq} {
+  report_checks -path_delay max -path_group $group -group_path_count 3 -fields {fanout cap slew} -digits 1
+}
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+# Congestion estimate
+# A global route of the placed cells, with the flow's layer settings, shows
+# where the M7 reservation and the east-edge buses crowd the tracks.
+if {[info exists ::env(REPORT_CONGESTION)]} {
+  puts "\n== congestion estimate by global routing"
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -allow_congestion -congestion_report_file $::env(REPORT_CONGESTION)
+}
