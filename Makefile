@@ -1,0 +1,57 @@
+# Rawlins-CW cell writer
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+CONFIG := signoff/cell_writer.toml
+SIGNOFF_CORES ?= 8
+
+# Synthesis and layout stages, and the equivalence proof
+include tools/flow.mk
+include tools/depth.mk
+
+.PHONY: help lint bench model early check-floorplan ci signoff-ci signoff handoff
+
+help:
+	@echo "make bench            testbench runs on the RTL"
+	@echo "make model            protocol models (outside CI)"
+	@echo "make place            synthesis, floorplan and placement"
+	@echo "make ci               what CI runs on every landing"
+	@echo "make signoff          every level to GDS, then the sign-off command"
+	@echo "make handoff          hand-off views of both revisions"
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl --top-module cell_writer \
+		$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') rtl/macros/*.sv
+
+# Run the testbench on the RTL
+bench:
+	tests/run_bench.sh
+
+# Run the protocol models
+model:
+	$(MAKE) -C model
+
+# Hold constraints and taps to the limits on the placed design
+early: place
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: place
+	python3 scripts/check_floorplan.py
+
+# Run the sign-off command's source checks
+signoff-ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
+
+# Everything CI runs
+ci: signoff-ci place equivalence early check-floorplan
+	@echo "ci: all steps passed"
+
+# Rebuild every level and run the sign-off command
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
