@@ -284,7 +284,7 @@ Sizes
        the next cycle can use it. That loop of six cycles needs six entries to
        keep a cell a cycle moving.
    * - Bank write queue
-     - 1 to 4, planned 2
+     - 1
      - ``BANK_QUEUE_DEPTH``, set by the depth study below
    * - Prefetch queue
      - 1,024 pointers
@@ -316,8 +316,22 @@ multiplexers, about 2,500 cells. After the first synthesis, the throughput of
 both workloads in the interface specification, section Performance, is
 measured at each depth from 1 to 4 on the RTL. Among the depths that meet both
 targets, the one whose cell count is nearest 50,000 is set as the top's
-default. No logic is added to reach a size. The study and its figures are kept
-in the run records. Until then the default is 2.
+default. No logic is added to reach a size.
+
+The study on the first full RTL gave these figures (run record Bank queue
+depth study).
+
+=====  ======  ================  ===============
+Depth  Cells   Workload          banks8
+=====  ======  ================  ===============
+1      79,169  7.409             8.000
+2      88,025  7.885             8.000
+3      96,458  7.980             8.000
+4      105,445 7.993             8.000
+=====  ======  ================  ===============
+
+Every depth meets both targets, so the default is 1, the count nearest
+50,000.
 
 
 Memories

@@ -1,6 +1,6 @@
 // Enqueue cell writer
 module cell_writer #(
-  parameter int BANK_QUEUE_DEPTH = 2
+  parameter int BANK_QUEUE_DEPTH = 1
 ) (
   input  logic              clk_core,
   input  logic              clk_dq,
