@@ -321,14 +321,14 @@ default. No logic is added to reach a size.
 The study on the first full RTL gave these figures (run record Bank queue
 depth study).
 
-=====  ======  ================  ===============
-Depth  Cells   Workload          banks8
-=====  ======  ================  ===============
-1      79,169  7.409             8.000
-2      88,025  7.885             8.000
-3      96,458  7.980             8.000
-4      105,445 7.993             8.000
-=====  ======  ================  ===============
+=====  =======  ========  ======
+Depth  Cells    Workload  banks8
+=====  =======  ========  ======
+1      79,169   7.409     8.000
+2      88,025   7.885     8.000
+3      96,458   7.980     8.000
+4      105,445  7.993     8.000
+=====  =======  ========  ======
 
 Every depth meets both targets, so the default is 1, the count nearest
 50,000.
