@@ -12,6 +12,7 @@ SIGNOFF_CORES ?= 8
 # Synthesis and layout stages, and the equivalence proof
 include tools/flow.mk
 include tools/depth.mk
+include tools/checks.mk
 
 .PHONY: help lint bench model early check-floorplan ci signoff-ci signoff handoff
 
