@@ -6,7 +6,10 @@ back several cycles later, through a write-back buffer, while later groups of
 the same queue take the state from forwarding paths. The dequeue side then
 rebuilds each queue from link records and bank writes that reach it in any
 order. Both protocols are checked with explicit-state models in Murphi, run by
-rumur (Debian package ``rumur``), before the RTL is written.
+rumur (Debian package ``rumur``). The models were written at the same time as
+the RTL, not before it. The first findings reached the tail-state RTL before
+its forwarding and write-back logic was written, and that logic follows the
+rules below, but the order of work that the requirements ask for was not kept.
 
 Running the models
 ------------------
