@@ -63,7 +63,8 @@
    "+test=starve +seed=7",
    "+test=reset_core +seed=8",
    "+test=reset_dq +seed=9",
-   "+test=reset_close +seed=10"
+   "+test=reset_close +seed=10",
+   "+test=mixed +seed=11"
   ]
  },
  "spec": "doc/interface.rst",

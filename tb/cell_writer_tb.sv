@@ -112,6 +112,8 @@ module cell_writer_tb;
   int burst_queues[$];
   int burst_length_min = 8;
   int burst_length_max = 8;
+  int burst_gap_max = 0;
+  int burst_config_percent = 0;
   longint desc_serial = 0;
 
   // Refill driver
@@ -204,7 +206,7 @@ module cell_writer_tb;
     end
   end
 
-  // Stimulus helpers
+  // Stimulus tasks
   function automatic logic [63:0] data_desc();
     logic [7:0] kind;
     do kind = 8'($urandom); while (kind == CONFIG_TYPE);
@@ -245,7 +247,17 @@ module cell_writer_tb;
   function automatic void queue_burst(int lane);
     int length = burst_length_min + int'($urandom_range(burst_length_max - burst_length_min));
     int queue = burst_queues[$urandom_range(burst_queues.size() - 1)];
-    send_packet(lane, queue, length, 0);
+    if (int'($urandom_range(99)) < burst_config_percent) begin
+      send_config(lane, enable_desc(burst_queues[$urandom_range(burst_queues.size() - 1)], ($urandom_range(3) != 0)), 0);
+    end
+    send_packet(lane, queue, length, (burst_gap_max > 0) ? core_cycle + $urandom_range(burst_gap_max) : 0);
+  endfunction
+
+  function automatic void choose_queues(int count);
+    burst_queues.delete();
+    for (int q = 0; q < QUEUES; q++) burst_queues.push_back(q);
+    burst_queues.shuffle();
+    while (burst_queues.size() > count) void'(burst_queues.pop_back());
   endfunction
 
   function automatic void set_bursts(bit on);
@@ -656,7 +668,7 @@ module cell_writer_tb;
     end
   end
 
-  // Pointer supply, every value once
+  // Supply every pointer value once
   function automatic void build_pointer_pool(bit alternate_parity);
     for (int p = 0; p < POINTERS; p++) pointer_pool[p] = 16'(p);
     for (int p = POINTERS - 1; p > 0; p--) begin
@@ -666,7 +678,8 @@ module cell_writer_tb;
       pointer_pool[j] = t;
     end
 
-    // Make neighbours in the stream differ in block[0], so that two blocks taken in one cycle never share a bank
+    // Make neighbours in the stream differ in block[0], so that the two blocks that banks8 takes in a cycle never share a
+    // buffer bank. With random pointers the bank mapping alone would hold that run below eight cells a cycle.
     if (alternate_parity) begin
       logic [15:0] even[$];
       logic [15:0] odd[$];
@@ -834,7 +847,7 @@ module cell_writer_tb;
     real rate_same;
     real rate;
 
-    // Lane to bank write latency, one cell at a time; each queue ends with a whole number of blocks
+    // Measure lane to bank write latency one cell at a time, leaving each queue with whole blocks
     wait_cycles(300);
     start = core_cycle + 4;
     for (int n = 0; n < 96; n++) begin
@@ -847,7 +860,7 @@ module cell_writer_tb;
     $display("FIGURE lane_to_write_cycles %0d", model.timed_latency_max);
     if (model.timed_samples < 90) fail($sformatf("banks8: only %0d of 96 cells met no conflict", model.timed_samples));
 
-    // Same eight queues every cycle; lane i starts i cycles late so that lanes i and i+4 share each slot
+    // Send to the same eight queues every cycle. Lane i starts i cycles late, so lanes i and i+4 share each slot.
     start = core_cycle + 4;
     length = ((LANES - 1 + skip + steady + 64) + 3) / 4 * 4;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -867,7 +880,7 @@ module cell_writer_tb;
              measure_cells, measure_cycles, rate_same);
     progress_report("banks8");
 
-    // New queues every cycle, queue 8*(n mod 32)+i for the n-th cell of lane i; lane i starts 32*i cycles late
+    // Send the n-th cell of lane i to queue 8*(n mod 32)+i. Lane i starts 32*i cycles late for the same reason.
     start = core_cycle + 4;
     length = (LANES - 1) * spread + skip + steady + 64;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -894,7 +907,7 @@ module cell_writer_tb;
     longint start;
     int previous = -1;
 
-    // First cells of new queues on consecutive cycles
+    // Send the first cells of new queues on consecutive cycles
     for (int q = 0; q < 96; q++) begin
       wait_lanes_idle(2000);
       start = core_cycle + 3;
@@ -916,7 +929,7 @@ module cell_writer_tb;
     quiesce();
     progress_report("same_queue new queues");
 
-    // Groups that fill and overflow a block, back to back
+    // Fill and overflow a block with groups back to back
     for (int fill = 0; fill < 4; fill++) begin
       for (int size = 1; size <= LANES; size++) begin
         int q = 128 + 8 * fill + size - 1;
@@ -936,7 +949,7 @@ module cell_writer_tb;
     quiesce();
     progress_report("same_queue block overflow");
 
-    // One queue on several lanes, with packets that overlap on consecutive cycles
+    // Share one queue between lanes, with packets that overlap on consecutive cycles
     for (int round = 0; round < 120; round++) begin
       int q = ($urandom_range(1) == 0 && previous >= 0) ? previous : 160 + $urandom_range(95);
       int count = 2 + $urandom_range(LANES - 2);
@@ -962,11 +975,11 @@ module cell_writer_tb;
       shuffle_lanes(lanes);
       victim = lanes[0];
 
-      // Four cold queues of one bank collide on the tail-bank read
+      // Collide four cold queues of one bank on the tail-bank read
       for (int i = 0; i < 4; i++) send_packet(lanes[i], 8 * ((rotation + i) % 28) + bank, 1, start);
       rotation = (rotation + 5) % 28;
 
-      // The victim's next cell and other lanes' cells share a queue
+      // Give the victim's next cell a queue that other lanes also send to
       send_packet(victim, target, 1 + $urandom_range(2), 0);
       send_packet(lanes[4], target, 1, start + 1);
       send_packet(lanes[5], target, 1, start + 1 + $urandom_range(1));
@@ -982,7 +995,7 @@ module cell_writer_tb;
     longint start;
     age_limit = 400;
 
-    // Five and then seven long packets into one tail bank
+    // Send five and then seven long packets into one tail bank
     start = core_cycle + 2;
     for (int lane = 0; lane < 5; lane++) send_packet(lane, 8 * lane + 1, 160, start);
     quiesce();
@@ -992,7 +1005,7 @@ module cell_writer_tb;
     quiesce();
     progress_report("one_bank seven queues");
 
-    // Lanes 0 to 3 stream to queues 0, 8, 16 and 24 while lane 4 waits with queue 32
+    // Stream lanes 0 to 3 to queues 0, 8, 16 and 24 while lane 4 waits with queue 32
     start = core_cycle + 2;
     for (int lane = 0; lane < 4; lane++) begin
       for (int n = 0; n < 12; n++) send_packet(lane, 8 * lane, 64, (n == 0) ? start : 0);
@@ -1001,7 +1014,7 @@ module cell_writer_tb;
     quiesce();
     progress_report("one_bank four streams");
 
-    // Six streams and two waiting lanes in one bank
+    // Stream six lanes into one bank while two lanes wait
     start = core_cycle + 2;
     for (int lane = 0; lane < 6; lane++) begin
       for (int n = 0; n < 8; n++) send_packet(lane, 8 * lane + 3, 64, (n == 0) ? start : 0);
@@ -1039,7 +1052,7 @@ module cell_writer_tb;
     quiesce();
     progress_report("config enables");
 
-    // Several configuration cells in one cycle on one queue, then its packets
+    // Send several configuration cells for one queue in one cycle, then its packets
     for (int round = 0; round < 40; round++) begin
       int q = $urandom_range(255);
       int count = 2 + $urandom_range(4);
@@ -1056,7 +1069,7 @@ module cell_writer_tb;
     quiesce();
     progress_report("config several lanes");
 
-    // Prefetch marks under burst traffic, the higher lane winning in one cycle
+    // Move the prefetch marks under burst traffic, the higher lane winning in one cycle
     burst_queues.delete();
     for (int q = 0; q < QUEUES; q++) burst_queues.push_back(q);
     burst_length_min = 1;
@@ -1145,7 +1158,7 @@ module cell_writer_tb;
       $display("progress: cycle %0d: core ready again", core_cycle);
     end
 
-    // In test mode the reset port acts on the registers without the synchronizer
+    // Reset in test mode, where the port acts on the registers without the synchronizer
     wait_cycles(600);
     set_test_mode(1);
     core_reset_pulse(10);
@@ -1166,15 +1179,19 @@ module cell_writer_tb;
     for (int round = 0; round < 4; round++) begin
       wait_cycles(600 + $urandom_range(400));
       progress_report("reset_dq");
-      refill_mode = (round == 3) ? REFILL_HOLD : REFILL_CONTINUOUS;
-      if (round == 3) wait_cycles(300);
+
+      // Let the prefetch queue run low before the last reset
+      if (round == 3) begin
+        refill_mode = REFILL_HOLD;
+        wait_cycles(300);
+      end
       refill_mode = REFILL_CONTINUOUS;
       dq_reset_pulse((round == 0) ? 8 : (round == 1) ? 30 : 8 + $urandom_range(20));
       repeat (24) @(posedge clk_dq);
       refill_mode = REFILL_REQUEST;
     end
 
-    // In test mode the reset port acts on the registers without the synchronizer
+    // Reset in test mode, where the port acts on the registers without the synchronizer
     wait_cycles(600);
     set_test_mode(1);
     refill_mode = REFILL_CONTINUOUS;
@@ -1279,6 +1296,48 @@ module cell_writer_tb;
     set_bursts(0);
   endtask
 
+  // mixed: varied packets, gaps, hot queues, enables, refill modes and one reset of each domain
+  task automatic run_mixed();
+    for (int phase = 0; phase < 8; phase++) begin
+      choose_queues((phase % 3 == 0) ? 4 + $urandom_range(12) : (phase % 3 == 1) ? 256 : 32 + $urandom_range(64));
+      burst_length_min = 1;
+      burst_length_max = 1 + $urandom_range(15);
+      burst_gap_max = (phase % 2 == 0) ? 0 : $urandom_range(12);
+      burst_config_percent = (phase >= 2 && phase <= 5) ? 4 : 0;
+      case (phase % 4)
+        0: refill_mode = REFILL_REQUEST;
+        1: refill_mode = REFILL_BURSTS;
+        2: refill_mode = REFILL_REQUEST;
+        default: refill_mode = REFILL_CONTINUOUS;
+      endcase
+      set_bursts(1);
+      wait_cycles(600 + $urandom_range(600));
+      progress_report($sformatf("mixed phase %0d", phase));
+      if (phase == 3) dq_reset_pulse(8 + $urandom_range(8));
+      if (phase == 5) begin
+        core_reset_pulse(8 + $urandom_range(8));
+        wait_core_ready(400);
+      end
+      if (phase == 6) begin
+        refill_mode = REFILL_HOLD;
+        progress_exempt = 1;
+        wait_cycles(400);
+        refill_mode = REFILL_REQUEST;
+        wait_cycles(200);
+        progress_exempt = 0;
+      end
+    end
+    set_bursts(0);
+    burst_config_percent = 0;
+    burst_gap_max = 0;
+    quiesce();
+    for (int q = 0; q < QUEUES; q++) send_config(q % LANES, enable_desc(q, 1), 0);
+    choose_queues(QUEUES);
+    burst_length_max = 8;
+    set_bursts(1);
+    wait_cycles(500);
+  endtask
+
   // Run
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1311,6 +1370,7 @@ module cell_writer_tb;
       "reset_core": run_reset_core();
       "reset_dq": run_reset_dq();
       "reset_close": run_reset_close();
+      "mixed": run_mixed();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

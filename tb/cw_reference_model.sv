@@ -337,6 +337,17 @@ package cw_reference_model_pkg;
         attach(cycle, pending[r]);
       end
 
+      // The cells issued by the cycle end in the last block that it opened
+      foreach (pending[r]) begin
+        queue_state state = state_of(pending[r].queue);
+        int low = 4 * (state.blocks.size() - 1) + 1;
+        int high = (state.cells.size() < low + 3) ? state.cells.size() : low + 3;
+        if (((pending[r].count - low) % COUNT_MODULUS + COUNT_MODULUS) % COUNT_MODULUS > high - low) begin
+          error($sformatf("cycle %0d: link record of queue %0d has lw_count %0d, expected %0d to %0d",
+                          cycle, pending[r].queue, pending[r].count, low % COUNT_MODULUS, high % COUNT_MODULUS));
+        end
+      end
+
       resolve_writes();
     endfunction
 
@@ -353,20 +364,9 @@ package cw_reference_model_pkg;
       if (state.cells.size() <= first_cell) begin
         error($sformatf("cycle %0d: link record of queue %0d opens block %0d, but only %0d cells were accepted",
                         cycle, record.queue, index, state.cells.size()));
-      end else begin
-        int last = first_cell;
-        int low = first_cell + 1;
-        int high;
-        if (record.lane != state.cells[first_cell].lane) begin
-          error($sformatf("cycle %0d: link record of queue %0d block %04h on lane %0d, but its slot 0 cell came on lane %0d",
-                          cycle, record.queue, record.next, record.lane, state.cells[first_cell].lane));
-        end
-        while (last + 1 < state.cells.size() && state.cells[last+1].arrival == state.cells[first_cell].arrival) last++;
-        high = last + 1;
-        if (((record.count - low) % COUNT_MODULUS + COUNT_MODULUS) % COUNT_MODULUS > high - low) begin
-          error($sformatf("cycle %0d: link record of queue %0d has lw_count %0d, expected %0d to %0d",
-                          cycle, record.queue, record.count, low % COUNT_MODULUS, high % COUNT_MODULUS));
-        end
+      end else if (record.lane != state.cells[first_cell].lane) begin
+        error($sformatf("cycle %0d: link record of queue %0d block %04h on lane %0d, but its slot 0 cell came on lane %0d",
+                        cycle, record.queue, record.next, record.lane, state.cells[first_cell].lane));
       end
       state.blocks.push_back(record.next);
       block_key[record.next] = key_of(record.queue);

@@ -1,14 +1,11 @@
 #!/usr/bin/env bash
-# Build the testbench and run each of its runs from design.json
-#
-# Usage: tests/run_bench.sh [NAME_PATTERN]
-#   DESIGN_JSON     design description to read (default design.json)
-#   BENCH_BUILD     build folder (default build/tb/bench)
-#   BENCH_PLUSARGS  plusargs added to every run, before +period_ns
+# Testbench runs from design.json
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
+
+# Take another design description, build folder or extra plusargs from the environment
 design=${DESIGN_JSON:-design.json}
 build=${BENCH_BUILD:-build/tb/bench}
 extra=${BENCH_PLUSARGS:-}
@@ -51,7 +48,7 @@ if grep -q "ICGx1_ASAP7_75t_R" $design_files; then
 fi
 sources+=($bench_files)
 
-options=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$bench_top")
+options=(--binary --timing -Wno-fatal -j 4 --top-module "$bench_top")
 options+=(--Mdir "$build/obj" -o "$bench_top")
 for dir in $design_inc $bench_inc; do options+=("-I$dir"); done
 for define in $design_defines $bench_defines; do options+=("+define+$define"); done
