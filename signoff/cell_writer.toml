@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # Modes
 [[mode]]
@@ -57,3 +57,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after global placement"
+
+# Clock-domain crossings
+# In test mode the reset synchronizers pass the reset ports straight through,
+# so that the tester controls reset without the synchronizers' delay.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_dq_n"]
+reason = "test mode bypasses the reset synchronizers; the tester holds both resets steady while it shifts"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_reset_control.u_core_reset_sync.first_stage"]
+reason = "core reset port, synchronized into clk_core with synchronous assertion and release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_dq_n"]
+to = ["u_reset_control.u_dq_reset_sync.first_stage"]
+reason = "refill reset port, synchronized into clk_dq with synchronous assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.core_port_rst", "u_reset_control.u_core_reset_to_dq.data_out"]
+reason = "the core reset reaches the refill domain, and its acknowledgement returns, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_prefetch_queue.read_code", "u_prefetch_queue.write_gray"]
+reason = "Gray-coded prefetch queue pointers, one bit changing a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_prefetch_queue.request_core", "u_reset_control.core_rst"]
+reason = "level signals: the refill request and the core's reset state, both held for many cycles"
