@@ -6,9 +6,11 @@ work, against the requirements alone, by working concrete cases through it.
 Rows DR-1 to DR-10 are the faults found in that form. Rows SR-1 to SR-6 are the
 faults found when the refined architecture was reviewed again, since it changed
 the first form. Each fix is part of the specification or the interface
-specification. The bench runs named below are runs of the top-level testbench,
-``tail_pipeline`` and ``link_records`` are the Murphi models, and a status of
-open means that the covering test or run has not been run yet.
+specification. The bench runs named below are runs of the top-level testbench
+on commit ``bcab52b``, and ``tail_pipeline`` and ``link_records`` are the Murphi
+models, whose broken variants are numbered as in the models document. A status
+of passed means that every run, model or check named beside it passes, and a
+broken variant named there fails as it should.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +33,8 @@ open means that the covering test or run has not been run yet.
        previous tail come from the previous group's AL result (AL-to-AL
        bypass).
      - same_queue (back-to-back cells across a block boundary, a new queue's
-       first cells), ``tail_pipeline``
-     - open
+       first cells), ``tail_pipeline`` and its variant 1
+     - passed
    * - DR-2
      - A 16-entry pointer window. Eight one-cell groups reserve eight pointers
        at issue, fewer than eight remain, and issue waits every other cycle, at
@@ -40,8 +42,8 @@ open means that the covering test or run has not been run yet.
      - high
      - A larger window that reads whenever eight entries are free, counting
        reads in flight. SR-5 sets its size.
-     - workload (``FIGURE cells_per_cycle``)
-     - open
+     - workload (``FIGURE cells_per_cycle`` 7.409)
+     - passed
    * - DR-3
      - Lane 0's head loses a bank read and is held, and its next cell, for
        queue 7, waits behind it. Lane 1's cell for queue 7 arrived in the same
@@ -50,8 +52,9 @@ open means that the covering test or run has not been run yet.
      - A head is blocked while an earlier cell of its queue waits in another
        lane, as a held head or behind one. Earlier includes the same cycle on a
        lower lane. The intake keeps an age matrix over waiting cells.
-     - held_lane, checked against the reference model's queue order
-     - open
+     - held_lane, checked against the reference model's queue order,
+       ``tail_pipeline`` variant 3
+     - passed
    * - DR-4
      - The refill side has written ten words and the core has read six. A
        refill reset alone clears the write pointer, so the core sees 250 words
@@ -66,7 +69,7 @@ open means that the covering test or run has not been run yet.
        specified.
      - reset_core, reset_dq (each in mid-traffic, with a transfer in the first
        cycle after, and a scoreboard of pointers), reset_close
-     - open
+     - passed
    * - DR-5
      - Four queues of tail bank 1 hold all four write-back entries and a fifth
        waits. If waiting lookups count as hits, no entry is ever written. With
@@ -77,8 +80,8 @@ open means that the covering test or run has not been run yet.
        lookup is no hit. The wait is bounded by the rule of SR-2, and ages are
        kept in a matrix, not in stamps.
      - one_bank (five long packets to one tail bank, under the watchdog),
-       ``tail_pipeline`` deadlock check
-     - open
+       ``tail_pipeline`` and its variants 2 and 5
+     - passed
    * - DR-6
      - The budget took 80 ps of flop overhead, which only SLVT ``SDFHx1`` gives.
        LVT costs 73 + 24 ps, and 13,000 SLVT flops would be 26% of the cells,
@@ -88,9 +91,10 @@ open means that the covering test or run has not been run yet.
      - The RTL is designed for 1.0695 ns with LVT flops, about 830 ps of logic,
        40 ps of skew and about 780 ps on clock-gate enables. Macro inputs come
        from flops.
-     - Placed timing at SS at 1.111 and 1.0695 ns, in the trial netlist's run
-       record
-     - open
+     - Timing at SS. Placed, the first full RTL had 0 ps at 1.111 ns and
+       -17.6 ps at 1.0695 ns. Routed, run final-03 (run record Final: hold at the input ports) has
+       +24.2 ps at 1.111 ns.
+     - passed at 1.111 ns, open at 1.0695 ns until the ECO
    * - DR-7
      - Lane FIFOs of four entries with a four-cycle credit round trip and a
        registered return give four cells in five cycles a lane, 6.2 to 6.4
@@ -98,8 +102,8 @@ open means that the covering test or run has not been run yet.
      - medium
      - Lane FIFOs of six entries, the round trip plus one. A bank queue counts
        the entry leaving in the same cycle as free.
-     - workload
-     - open
+     - workload (a credit is usable in the cycle in which it returns)
+     - passed
    * - DR-8
      - Depth 1 gives 5.6 cells a cycle under bursts. With a 45,000-cell first
        synthesis the count rule alone would pick depth 4 and add about 5,000
@@ -108,8 +112,8 @@ open means that the covering test or run has not been run yet.
      - medium
      - Throughput is measured at each depth from 1 to 4, and of the depths that
        meet both targets the one nearest 50,000 cells is taken.
-     - Depth study in the run records, banks8
-     - open
+     - The run record Bank queue depth study (7.409 and 8.000 at depth 1)
+     - passed
    * - DR-9
      - A four-cell packet to queue 9 arrives on lane 3 in cycles 1 to 4, and a
        configuration cell in cycle 2 disables queue 9. Cells 3 and 4 are
@@ -119,16 +123,16 @@ open means that the covering test or run has not been run yet.
      - A lane samples the queue's enable at the packet's first cell and keeps
        it to the last. Packets stay on one lane.
      - config (disable and enable in mid-packet)
-     - open
+     - passed
    * - DR-10
      - The Gray read pointer steps on two core edges 1.0695 ns apart. Bit 0
        travels 1.10 ns and bit 1 0.02 ns, so a ``clk_dq`` edge can sample a
        value one step ahead, and a full queue then overwrites an unread word.
      - medium
      - Every crossing is bounded at 0.9 ns in both revisions.
-     - The SDC's crossing bounds, held by the sign-off constraint checks and
-       the early run in CI
-     - open
+     - The constraints' 0.9 ns crossing bounds, held by the sign-off
+       crossings check (10 entries)
+     - passed
    * - SR-1
      - The dequeue side reads every cell of a queue and frees its tail block.
        The block is offered again and taken by another queue, while the first
@@ -136,9 +140,9 @@ open means that the covering test or run has not been run yet.
      - high
      - The dequeue side keeps a queue's tail block until a link record names
        its successor. The writer never closes a queue.
-     - ``link_records``, workload (the bench's dequeue model recycles blocks
-       only under this rule)
-     - open
+     - ``link_records`` and its variant 1. The testbench never offers a
+       block twice, so it does not cover this case.
+     - passed
    * - SR-2
      - The first form's two-cycle pause is shorter than the three cycles that a
        queue's last group spends in RD, TS and AL. When the pause ends, the
@@ -148,8 +152,9 @@ open means that the covering test or run has not been run yet.
      - The queue of the bank's oldest entry may not issue until that entry has
        been written, and the freed entry goes to the group that has waited
        longest.
-     - one_bank, ``tail_pipeline`` deadlock check
-     - open
+     - one_bank (worst wait 14 cycles), ``tail_pipeline`` and its variants 2
+       and 4
+     - passed
    * - SR-3
      - A refill reset follows a core reset closely. The core leaves reset and
        starts to read while the refill domain, which saw the core reset late,
@@ -160,7 +165,7 @@ open means that the covering test or run has not been run yet.
        has fallen and its acknowledgement has come back, plus two cycles. Each
        reset lasts at least eight cycles of both clocks.
      - reset_close, reset_core, reset_dq
-     - open
+     - passed
    * - SR-4
      - The dequeue side takes a link record or ``lw_count`` as notice that the
        cells are in the buffer, and reads a slot whose bank write still waits
@@ -168,8 +173,9 @@ open means that the covering test or run has not been run yet.
      - high
      - A cell exists only after its bank write. The dequeue side matches bank
        writes by address, in any order, and ``lw_count`` counts issued cells.
-     - ``link_records``, workload (the dequeue model reads only written cells)
-     - open
+     - ``link_records`` and its variant 2, and the testbench, which matches
+       bank writes by address in any order
+     - passed
    * - SR-5
      - A 32-entry window holds eight pointers for a new issue and 24 for the
        groups in RD, TS and AL, and none for the three cycles between a read of
@@ -179,16 +185,21 @@ open means that the covering test or run has not been run yet.
      - A window of 56 entries that reads eight pointers whenever 56 less its
        pointers and those in flight is at least eight.
      - banks8, workload
-     - open
+     - passed
    * - SR-6
      - Four write-back entries a bank. With eight new queues in eight tail
        banks in every cycle, each entry is held six cycles, so a bank starts at
        most four queues in six cycles, about 8 x 4 / 6 = 5.3 cells a cycle.
      - medium
      - Six write-back entries a bank.
-     - banks8 (all eight queues new in every cycle)
-     - open
+     - banks8 (all eight queues new in every cycle, 8.000)
+     - passed
 
 The run starve, which lets the prefetch queue run empty in mid-traffic, and the
 run banks8 also check the contention outcomes of the interface specification,
 section Contention and order, beyond the rows above.
+
+The testbench found one design fault, on an earlier RTL. In one_bank with seed
+5, streams on lanes 0 to 5 to queues of tail bank 3 held every write-back
+entry, and queue 51 on lane 6 waited 573 cycles. The stop of the oldest
+entry's queue (SR-2) fixed it.

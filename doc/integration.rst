@@ -6,11 +6,13 @@ SRAM macros inside, in two revisions, the base at 900 MHz and the ECO revision
 at 935 MHz, which share the floorplan, pins, power grid and clock tree. A chip
 holds four copies, one for each egress quarter. The writer sits between the
 ingress crossbar on its west side, its 16 buffer banks on its east side, and the
-dequeue side to the south. These notes give what you need to place it in a
-chip. The ports and their rules are in the interface specification, and the
-floorplan in the specification, section Floorplan.
+dequeue side to the south. The block is 148.608 um wide and 222.480 um high,
+with its long edges west and east. These notes give what you need to place it
+in a chip. The ports and their rules are in the interface specification, and
+the floorplan in the specification, section Floorplan.
 
-No hand-off view has been built yet, and neither revision has been signed off.
+The hand-off views of the base revision have been built, but neither revision
+is signed off yet, and the ECO revision has not been run.
 
 
 Ports by edge
@@ -129,36 +131,44 @@ run at 100 MHz in the shift mode. Chains 0 to 14 are on ``clk_core`` and chain
 15 on ``clk_dq``, and no chain mixes clocks. The chains invert between some
 stages, since ASAP7's scan flop has only an inverted output, so take the
 polarity from the netlist. In ``test_mode`` the reset pins act on the registers
-directly. The scan netlist and the chain order come with the hand-off views.
+directly. The scan netlist comes with the hand-off views. The chain order is
+written by the layout flow with its results and is not yet among them.
 
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view for both revisions from a clean checkout,
-and the Makefile's targets named ``handoff`` say where each file is placed.
+``make handoff`` builds the views of the base revision from the routed layout
+and places them in ``build/handoff/base/``. The ECO revision has no views yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 36 50
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``cell_writer.gds``
      - The routed block, with the SRAM macros as instances
    * - LEF
+     - ``cell_writer.lef``
      - Outline, pins, M7 reservation and obstructions
    * - Liberty
-     - Timing views at the slow, typical and fast corners. Each is written
-       with one corner loaded and without a driving cell on the clock ports, so
-       that the fast view keeps fast clock-to-output and the arcs carry no
-       driver delay.
+     - ``cell_writer_slow.lib``, ``cell_writer_fast.lib``
+     - Timing views at the slow and fast corners. Each is written with one
+       corner loaded and without a driving cell on the inputs, so that the
+       fast view keeps fast clock-to-output and the arcs carry no driver
+       delay.
    * - Netlist
-     - The final Verilog netlist with scan, and the chain order
+     - ``cell_writer.v``
+     - The final Verilog netlist with scan
    * - SPEF
+     - ``cell_writer_slow.spef``, ``cell_writer_fast.spef``
      - Parasitics for each corner, for flat timing at the top with the block's
        instance path
    * - SDC
+     - ``cell_writer_func.sdc``, ``cell_writer_shift.sdc``
      - The block's constraints for the functional and shift modes
 
 The timing views and the drop rest on the fake SRAM views, so their SRAM figures

@@ -270,7 +270,9 @@ queue is accepted as usual and dropped whole. A cell with ``arr_sop`` always
 starts a new packet and samples the enable again, even when the lane's previous
 packet had no end. A cell without ``arr_sop`` on a lane that has no open packet
 is dropped. A dropped cell causes no bank write and no link record, and it
-leaves the queue unchanged.
+leaves the queue unchanged. The first cell of a dropped packet takes a skid
+buffer entry for one cycle before it is discarded, so each dropped packet can
+hold ``arr_ready`` of its lane at 0 for one cycle.
 
 Queue order
 ~~~~~~~~~~~
@@ -619,37 +621,59 @@ Performance
 -----------
 
 The testbench checks these figures. A cell counts when its bank write leaves on
-``bw_*``.
+``bw_*``. The measured column gives the results on commit ``bcab52b``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 12 44
+   :widths: 26 12 10 10 42
 
    * - Figure
      - Target
+     - Measured
      - Run
      - Traffic
    * - Cells a cycle, printed as ``FIGURE cells_per_cycle``
      - at least 7.0
+     - 7.409
      - workload
      - Each lane sends eight-cell packets to uniformly random queues, with a
        cell offered in every cycle
-   * - Cells a cycle, eight tail banks
+   * - Cells a cycle, printed as ``FIGURE cells_per_cycle_banks8``
      - 8.0
+     - 8.000
      - banks8
-     - The *n*-th cell of lane *i* is a one-cell packet to queue
-       ``8*(n mod 32) + i``, so the eight queues of a cycle lie in eight tail
-       banks and none was used in the cycle before
-   * - Lane to bank write, without conflicts
+     - The eight cells of every cycle go to eight queues in eight tail banks
+       and to eight different buffer banks, as described below
+   * - Lane to bank write without conflicts, printed as ``FIGURE
+       lane_to_write_cycles``
      - at most 10 cycles
+     - 8 cycles
      - every run
      - Counted in ``clk_core`` edges from the edge that transfers the cell to
        the edge at which its ``bw_valid`` bit is sampled
 
 Both throughput figures are counted over at least 2,000 ``clk_core`` cycles,
-after the first 200 cycles of traffic, while the refill side sends a word in
-every ``clk_dq`` cycle in which ``fr_request`` and ``fr_ready`` are both 1. A
-cell meets no conflict when its lane holds no earlier cell, no earlier cell of
-its queue waits, its group needs no contested tail bank read or write-back
-entry, its lane has a credit, the pointer window holds enough pointers and its
-buffer bank's write queue is empty.
+after the first 200 cycles in which every lane sends, while the refill side
+sends a word in every ``clk_dq`` cycle in which ``fr_request`` and
+``fr_ready`` are both 1. A cell meets no conflict when its lane holds no
+earlier cell, no earlier cell of its queue waits, its group needs no contested
+tail bank read or write-back entry, its lane has a credit, the pointer window
+holds enough pointers and its buffer bank's write queue is empty.
+
+Eight cells a cycle are guaranteed only while the eight cells of each cycle go
+to eight queues in eight tail banks and to eight different buffer banks. The
+banks8 run drives that traffic in two phases, and its figure is the lower of
+the two:
+
+* In the first phase, lane *i* sends 32-cell packets to queue 224 + *i* in
+  every cycle and starts *i* cycles late.
+* In the second phase, the *n*-th cell of lane *i* is a one-cell packet to
+  queue ``8*(n mod 32) + i``, and lane *i* starts 32\ *i* cycles late. Every
+  queue of a cycle is new, because each is used once in 32 cycles.
+
+In both phases the stagger puts the cells of lanes *i* and *i* + 4 in the same
+slot, and the testbench supplies pointers whose neighbours in the stream
+differ in ``block[0]``, which puts the two blocks taken in one cycle in
+different buffer banks. Without the stagger all eight cells of a cycle fall
+in one slot and reach only four buffer banks. The testbench supplies each
+pointer value once in a simulation and never offers a block again.

@@ -14,10 +14,15 @@ The ports, the configuration registers and every rule that you can observe at
 the ports are given in the interface specification. This document describes
 how the writer is built and placed.
 
-No synthesis, layout or simulation has been run for this revision of the
-specification. Figures marked *planned* are targets that the first synthesis
-fixes, and figures marked *estimate* rest on the fake SRAM views or on cell
-counts that are not yet measured.
+The RTL is frozen at commit ``bcab52b`` with ``BANK_QUEUE_DEPTH`` = 1. The
+eleven testbench runs pass on it, and both protocol models pass (the models
+document, section Running the models). Synthesis gives 79,169 cells at depth 1
+(run record Bank queue depth study). The base revision has been placed and
+routed on the fixed die, and its latest runs are described in the run records
+Final: hold at the input ports and Final: SRAM clock buffers loading the tree.
+The ECO revision has not been run, and neither revision is signed off.
+Figures called planned come from the plan and were not measured, and figures
+marked *estimate* rest on the fake SRAM views.
 
 
 Function
@@ -89,8 +94,8 @@ Units
 ``cw_sync``, ``cw_reset_sync``, ``cw_clock_gate``, ``cw_tail_bank`` and
 ``cw_prefetch_ram`` are wrappers, so that every synchronizer, clock gate and
 SRAM stands in one place. The top module ``cell_writer`` holds only instances
-and port wiring. Its parameter ``BANK_QUEUE_DEPTH`` is passed down and never
-overridden by an instance.
+and port wiring. Its parameter ``BANK_QUEUE_DEPTH`` (default 1) is passed down
+and never overridden by an instance.
 
 
 Pipeline
@@ -141,7 +146,7 @@ The table counts rising edges from the edge that transfers a cell on its lane.
      - Lane FIFO (5), bank write queue (6), output register (7)
 
 The buffer samples the bank write at edge 8, so a cell that meets no conflict
-takes 8 cycles from lane to bank write. The limit in the interface
+takes 8 cycles from lane to bank write, as the testbench measures. The limit in the interface
 specification, section Performance, leaves two cycles, which can pay for
 splitting GM if its path proves too long.
 
@@ -242,7 +247,7 @@ Bank router
 Each lane's cells enter a FIFO of six entries at the router. The issue stage
 holds a credit counter for each lane, which starts at six, and issues a head
 only with a credit. Each bank's write queue holds ``BANK_QUEUE_DEPTH`` entries
-and accepts, in each cycle, as many lane FIFO heads as it has free entries,
+(one) and accepts, in each cycle, as many lane FIFO heads as it has free entries,
 counting the entry that leaves in the same cycle, with round-robin priority
 among the lanes. The credit returns through a register when an entry leaves a
 lane FIFO, so a full bank queue holds back only the lanes that wait for that
@@ -311,15 +316,15 @@ Depth study
 ~~~~~~~~~~~
 
 ``BANK_QUEUE_DEPTH`` moves the size most. Each entry step adds 16 x 80 = 1,280
-flops (address, ``sop``, ``eop`` and descriptor in 16 banks) and their
-multiplexers, about 2,500 cells. After the first synthesis, the throughput of
-both workloads in the interface specification, section Performance, is
-measured at each depth from 1 to 4 on the RTL. Among the depths that meet both
-targets, the one whose cell count is nearest 50,000 is set as the top's
-default. No logic is added to reach a size.
+flops (address, ``sop``, ``eop`` and descriptor in 16 banks) and the 80-bit
+8-to-1 selection in front of each of the 16 entries, about 8,700 cells in
+all. The throughput of both workloads in the interface specification, section
+Performance, is measured at each depth from 1 to 4. Among the depths that meet
+both targets, the one whose cell count is nearest 50,000 is set as the top's
+default. No logic is added or removed to reach a size.
 
-The study on the first full RTL gave these figures (run record Bank queue
-depth study).
+The study on the full RTL (commit ``d0aee17``) gave these figures (run record
+Bank queue depth study).
 
 =====  =======  ========  ======
 Depth  Cells    Workload  banks8
@@ -331,7 +336,8 @@ Depth  Cells    Workload  banks8
 =====  =======  ========  ======
 
 Every depth meets both targets, so the default is 1, the count nearest
-50,000.
+50,000. Three more workload seeds at depth 1 gave 7.423, 7.420 and 7.411
+cells a cycle.
 
 
 Memories
@@ -419,12 +425,13 @@ Every flop is on a scan chain except the first stage of each synchronizer. The
 16 chains do not mix clocks. Chains 0 to 14 run on ``clk_core`` and chain 15 on
 ``clk_dq``. The scan ports stand in the RTL with the outputs tied low. Flops are
 swapped for scan flops after the floorplan and stitched by location after the
-first global placement. ASAP7's ``SDFHx1`` has only an inverted output, so the
+first global placement, and each chain is ordered again by clock leaf once the
+tree is built (run record Clock tree: scan order by clock leaf). ASAP7's ``SDFHx1`` has only an inverted output, so the
 chains invert between some stages.
 
-With about 13,700 core flops and about 300 on ``clk_dq`` (estimate), a core
-chain holds about 13,700 / 15 = 910 flops, and one load takes about 9.1 us at
-100 MHz. The first synthesis fixes the counts.
+The routed base revision has 17,942 core flops and 116 on ``clk_dq`` on its
+chains. A core chain holds 1,196 or 1,197 flops, and one load takes about
+12.0 us at 100 MHz.
 
 Register groups with a common enable, such as skid buffer, lane FIFO, bank
 queue and write-back entries, get a clock gate through ``cw_clock_gate``, an
@@ -440,30 +447,21 @@ Floorplan
 Die size
 ~~~~~~~~
 
-The cells and macros come to about 9,000 um2 (estimate).
+The die is fixed at 148.608 x 222.480 um (1.497:1), with the long edges west
+and east and a core margin of 1.08 um, so the core is 146.448 x 220.320 um
+(2,712 sites by 816 rows). The floorplan script sized it from the synthesis of
+the full RTL, 79,179 cells with every register counted as its scan twin, for
+46% utilization at 1.5:1 (run record Final: die size for the smaller RTL, and
+a bound on tree skew). The routed base revision fills 51% of the core with
+16,558 um2 of cells and macros. The outline is frozen with the RTL.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 54
-
-   * - Item
-     - Area
-   * - 14,000 flops as LVT ``SDFHx1`` (1.35 x 0.27 um)
-     - 14,000 x 0.3645 = 5,100 um2
-   * - 36,000 other cells at about 0.07 um2
-     - 2,500 um2
-   * - 8 tail banks
-     - 8 x 6.08 x 16.80 = 817 um2
-   * - 2 prefetch macros
-     - 2 x 8.36 x 33.60 = 562 um2
-   * - Total
-     - about 9,000 um2
-
-At 46% utilization the core is 9,000 / 0.46 = 19,560 um2. At 1.5:1 with the long
-edges west and east, the width is (19,560 / 1.5)\ :sup:`1/2` = 114.2 um and the
-height 1.5 x 114.2 = 171.3 um. On the ASAP7 grid (rows of 0.27 um, sites of
-0.054 um) the planned core is 2,115 sites by 634 rows, 114.2 um by 171.2 um.
-The first synthesis fixes the figure, and the outline is frozen at RTL freeze.
+The plan sized the die at about 115 x 170 um for about 50,000 cells and
+9,000 um2 of cells and macros. It grew because synthesis gives 79,169 cells
+at depth 1, far above that plan, mostly in the tail state with its write-back
+buffer, the bank router and the lane intake with its queue enable table
+(section Size estimate). An earlier RTL of 86,980
+cells had a die of 154.656 x 231.120 um, and the die was sized again when the
+count fell.
 
 Pins
 ~~~~
@@ -480,40 +478,43 @@ Pins
    * - West
      - ``arr_*``, 76 a lane, lane 0 at the north
      - 608
-     - M4, M6
-     - 171.2 / 608 = 0.28 um
+     - M4
+     - 218.3 / 608 = 0.36 um
    * - East
      - ``bw_*``, 81 a bank, bank 0 at the north
      - 1,296
-     - M4, M6
-     - 171.2 / 1,296 = 0.13 um
+     - M4
+     - 218.3 / 1,296 = 0.17 um
    * - South
      - ``lw_*`` (544), ``fr_*`` (67)
      - 611
      - M5
-     - 114.2 / 611 = 0.19 um
+     - 144.4 / 611 = 0.24 um
    * - North
      - clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 38
      - M5
      -
 
-Pins on the long edges use the horizontal layers. The east edge needs the most,
-and alternating between M4 (pitch 0.048 um) and M6 (pitch 0.064 um) gives each
-layer one pin in 0.26 um, about five M4 tracks or four M6 tracks. South and
-north pins use M5 (pitch 0.048 um), four tracks a pin on the south edge, which
-keeps M7 free for the crossing routes. On the south edge the ``fr_*`` pins sit
-below the prefetch macros and the ``lw_*`` pins take the rest of the edge in
-lane order from west to east. The clock pins are at the middle of the north
-edge.
+Each edge's pins are spread evenly on the layer's tracks over the core's length
+less 1 um at each end. Pins on the long edges use M4 (pitch 0.048 um), and the
+east edge, which needs the most, has about three and a half M4 tracks a pin.
+The plan alternated M4 and M6 on these edges of its smaller die. South and
+north pins use M5 (pitch 0.048 um), about five tracks a pin on the south edge,
+which keeps M7 free for the crossing routes. On the south edge the ``fr_*``
+pins sit below the prefetch macros and the ``lw_*`` pins take the rest of the
+edge in lane order from west to east. The clock pins are at the middle of the
+north edge.
 
 Regions
 ~~~~~~~
 
-The regions follow the data flow from west to east. Their widths follow the
-size estimate at 46% utilization, with room between the tail bank columns for
-the banks' pin strips (planned). The tail-state logic that does not fit between
-the columns lies north and south of them.
+The regions follow the data flow from west to east. The widths below were
+planned for the 114 um core of the plan and are not drawn as placement
+regions. Only the macros, their keep-outs and the pins are fixed, and on the
+fixed die the channel between the tail bank columns is 28% of the core width,
+about 41 um. The tail-state logic that does not fit between the columns lies
+north and south of them.
 
 .. list-table::
    :header-rows: 1
@@ -546,12 +547,15 @@ Macros
 ~~~~~~
 
 Macros keep ASAP7's orientations with their M4 pins on a vertical edge, and sit
-on the manufacturing grid. The tail banks stand in two columns of four in the
-north half of the centre region. The west column is mirrored (``MY``) and the
-east column is not (``R0``), so that every bank's pins face the tail-state
-logic between them. The two prefetch macros stand one above the other at the
-south edge, between the centre and the allocator, mirrored so that their pins
-face the allocator, and above the ``fr_*`` pins.
+on the manufacturing grid. The tail banks stand in two columns of four at the
+middle of the die. The west column is mirrored (``MY``) and the east column is
+not (``R0``), so that every bank's pins face the tail-state logic between them.
+The two prefetch macros stand side by side at the south edge below the
+columns, above the ``fr_*`` pins, the west one mirrored, so that their pins
+face a channel between them that opens north to the allocator. The east one
+sits four sites (0.216 um) east of its snapped origin, so that its pins lie
+between M5 tracks (run record Detailed route: pin access at the east prefetch
+macro).
 
 Each macro has a keep-out of 1 um on every side. Beyond the keep-out on the pin
 edge, a strip at 50% placement density leaves room for the input flops and five
@@ -566,9 +570,9 @@ Routing and the M7 reservation
 
 Signals use M1 to M7, and M7 is vertical. A third of the M7 tracks is reserved
 for routes of the top level that cross the block. The floorplan script draws
-the reservation as routing blockages, one stripe of 20 tracks (1.28 um) in
-every 60 tracks (3.84 um) across the width. That gives 30 stripes and 600 of the
-1,784 tracks, so every placement and global route sees the loss. The bank write
+the reservation as routing blockages, one stripe of 16 tracks (1.024 um) in
+every 48 tracks (3.072 um) across the width, so every placement and global
+route sees the loss. The bank write
 buses stay short horizontal stubs on M4 and M6 from the east strip to their
 pins. The long north-south distribution inside the router is the lane bus, on M5
 and the free two thirds of M7. The macros block M1 to M4, and M5 to M7 pass
@@ -612,12 +616,18 @@ pitch than the grid generator's default, which breaks the via spacing rules.
 Clock trees
 ~~~~~~~~~~~
 
-``clk_core`` clocks about 13,700 flops (estimate), some of them behind clock
-gates. Its tree starts at the north edge, balances the port registers on the
-west and east edges, and clocks the tail banks' clock pins and the prefetch
-macros' read clock from the register tree, not from a separate macro tree. ``clk_dq`` clocks a few hundred flops and
-the prefetch macros' write clock in the south centre, from a trunk that runs
-down from the north edge. The target skew is under 40 ps at SS on each clock.
+The ``clk_core`` tree has about 17,950 sinks, some of them behind clock gates.
+It starts at the north edge, balances the port registers on the west and east
+edges, and clocks the tail banks and the prefetch macros' read clock from the
+register tree, not from a separate macro tree. Each macro clock pin hangs on a
+branch of two buffers, a small one beside the tree net's driver and a large
+one at the macro (run record Final: SRAM clock buffers loading the tree).
+``clk_dq`` clocks about 120 flops and the prefetch macros' write clock in
+the south centre, from a trunk that runs down from the north edge. The target
+skew is under 40 ps at SS on each clock. The tree builder is bounded to 25 ps
+(run record Final: die size for the smaller RTL, and a bound on tree skew),
+and the registers' clock arrivals in the routed base revision spread over
+28.6 ps at SS.
 
 
 Timing budget
@@ -679,6 +689,14 @@ arbitration, credits and issue), the TS loop from bank data through fill and
 running adder, the window shift in AL and the bank queue enqueue. They are fixed
 in the RTL before closure.
 
+On placement estimates at SS the first full RTL had a worst setup slack of
+0 ps at 1.111 ns and -17.6 ps at 1.0695 ns. The routed base revision (run
+final-03, run record Final: hold at the input ports) has +24.2 ps of setup
+slack at SS after extraction in the flow's report, and +0.1 ps of hold slack
+at FF in the sign-off slack check. Run final-05, the full run that follows
+the record Final: SRAM clock buffers loading the tree, has +19.7 ps and
++8.6 ps. Paths into and out of the macros in these figures are estimates.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -717,29 +735,39 @@ each share is mostly wire and one buffer.
 Size estimate
 -------------
 
+The writer is far above the plan's 50,000 cells. Synthesis at depth 1 gives
+79,169 cells, and the routed base revision holds about 98,400 (98,404 in run
+final-03, without fill or taps), because the layout adds the clock trees and
+the cells of setup and hold repair. The unit counts after synthesis come from
+the run record Bank queue depth study.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 25
+   :widths: 52 18 30
 
    * - Unit
-     - Cells (estimate)
+     - Planned
+     - After synthesis
+   * - Tail-state engine with the write-back buffer
+     - 7,000
+     - about 24,000, of which 2,208 write-back data flops
    * - Bank router with lane FIFOs and write queues
      - 22,000
-   * - Tail-state engine
-     - 7,000
-   * - Payload pipeline
-     - 6,000
-   * - Allocator and prefetch queue
-     - 5,000
-   * - Grouping and issue
-     - 5,000
-   * - Intake and configuration
+     - about 23,600
+   * - Intake and configuration with the queue enable table
      - 4,000
+     - about 14,300, of which 9,800 the table with its eight write and eight
+       lookup ports
+   * - Payload pipeline, allocator, prefetch queue, grouping and issue
+     - 16,000
+     - about 17,300
    * - Total
-     - about 50,000, of which about 14,000 flops
+     - 50,000
+     - 79,169
 
-The planned size is about 50,000 cells. The first synthesis gives the count, and
-with it the die, the chain lengths and the depth study's choice.
+The three largest parts hold most of the growth. The chains of the routed base
+revision hold 18,058 flops, against about 14,000 planned. Of the routed cells
+27.0% are LVT, 70.1% RVT and 2.9% SLVT.
 
 
 Revisions
@@ -757,9 +785,16 @@ count.
 Verification
 ------------
 
-The tail-state pipeline and the link records are model-checked in Murphi before
-their RTL is written, in the models ``tail_pipeline`` and ``link_records``,
-which the models document describes with what they leave out. The self-checking
-testbench is written from the interface specification and compares the ports
-against a reference model. Its runs and the faults that each one covers are
-listed in the design review.
+The tail-state pipeline and the link records are model-checked in Murphi, in
+the models ``tail_pipeline`` and ``link_records``, which the models document
+describes with what they leave out. The models were written at the same time
+as the RTL, not before it. Both pass (8,157,662 and 418,245 states), and each
+of the seven broken variants fails.
+
+The self-checking testbench is written from the interface specification and
+compares the ports against a reference model. Its eleven runs pass on commit
+``bcab52b`` in about 8 s together, with 7.409 cells a cycle in workload, 8.000
+in banks8 and at most 8 cycles from lane to bank write. The runs and the faults
+that each one covers are listed in the design review. The sign-off source
+checks (lock, design, bench, coverage and mutants) pass, and mutant testing
+leaves 5 survivors within its bars.
