@@ -82,11 +82,26 @@ set_input_delay {*}$dq_outside -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$dq_outside -max [expr {0.40 * $clk_dq_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$dq_outside -min 0.0 [get_ports {scan_out[15]}]
 
+# Input hold in the layout
+if {[info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  # Layout only: ask 10 ps more hold of the data inputs. Repair times both
+  # corners in one session, where the fast corner's mean clock arrival reads
+  # about 10 ps later than in a session of that corner alone, as sign-off runs.
+  set_input_delay {*}$core_outside -min -10.0 [concat $arrival_inputs $core_scan_inputs]
+  set_input_delay {*}$dq_outside -min -10.0 [concat $refill_inputs [get_ports {scan_in[15]}]]
+}
+
 # Scan enable reaches the registers of both clocks
 set_input_delay {*}$core_outside -max [expr {0.40 * $::clk_core_period}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$dq_outside -add_delay -max [expr {0.40 * $clk_dq_period}] [get_ports scan_en]
 set_input_delay {*}$dq_outside -add_delay -min 0.0 [get_ports scan_en]
+if {[info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  # Layout only: scan_en changes at the shift clock, whose mode times its
+  # setup, so repair must not build its 20,000-pin tree for the functional
+  # period. Its hold stays timed.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # Resets
 # Bound each reset input to its synchronizer within 900 ps. It has no clock,

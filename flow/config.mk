@@ -54,3 +54,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_CONSTRAINTS = $(SDC_FILE)
 # Pad hold by 10 ps at each corner, for the gap between estimated and extracted wires.
 export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# The platform's layer adjustment and the M7 reservation drawn by the
+# floorplan stand as they are, so that this stage sees what placement saw.
+
+# Finish
+export PRE_FINAL_REPORT_TCL = $(REPOSITORY)/flow/final_rc.tcl

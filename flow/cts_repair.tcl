@@ -38,16 +38,26 @@ proc net_driver {net} {
   return NULL
 }
 
-# Hang each SRAM clock pin on the nearest leaf of its register tree
-# The pin then sees the clock that its input registers see, and needs only
-# the hold that the macro's own view asks for.
+# Give each SRAM its own branch of the register tree
+# A macro clock pin loads 25 fF, as much as 50 register pins, so a leaf net
+# that took it on would clock the macro over 100 ps late. The branch starts
+# three levels above the nearest leaf and has three buffers, as the
+# registers' branches do, spread from the driver of that net to the macro:
+# the first one's small input adds little to the tree's net, and the last
+# one is strong enough for the pins. With one strong buffer on the tree's
+# net, that net slowed the registers below it by up to 35 ps.
 foreach port {clk_core clk_dq} { set leaves($port) [ungated_leaf_nets $port] }
+set groups {}
+set index 0
 foreach entry $sram_clock_pins {
   lassign $entry inst_name pin_name port
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
+  dict lappend groups [list $inst_name $port] $pin_name
+}
+dict for {key pin_names} $groups {
+  lassign $key inst_name port
+  set inst [$block findInst $inst_name]
+  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found x y
   set best NULL
-  set best_distance 0
   foreach net $leaves($port) {
     lassign [[[net_driver $net] getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
@@ -56,11 +66,38 @@ foreach entry $sram_clock_pins {
       set best_distance $distance
     }
   }
-  if {$best eq "NULL"} { error "cts: no leaf of the $port tree for $inst_name/$pin_name" }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-    [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+  if {$best eq "NULL"} { error "cts: no leaf of the $port tree near $inst_name" }
+  set leaf_buffer [[net_driver $best] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  foreach level {1 2} {
+    set feed_driver [net_driver $feed]
+    if {$feed_driver ne "NULL" && [regexp {^BUF} [[[$feed_driver getInst] getMaster] getName]]} {
+      set feed [[[$feed_driver getInst] findITerm A] getNet]
+    }
+  }
+  regexp {_ASAP7_75t_[A-Z]+$} [[$leaf_buffer getMaster] getName] flavour
+  lassign [[[net_driver $feed] getInst] getLocation] feed_x feed_y
+  set stages {BUFx8 BUFx8 BUFx12f}
+  set input $feed
+  foreach cell $stages step {0 1 2} {
+    incr index
+    set output [odb::dbNet_create $block "clknet_sram_${index}_$port"]
+    $output setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell$flavour] "clkbuf_sram_${index}_$port"]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($feed_x + $step * ($x - $feed_x) / 2.0)}] [expr {round($feed_y + $step * ($y - $feed_y) / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  foreach pin_name $pin_names { [$inst findITerm $pin_name] connect $input }
+  puts [format "cts: %s %s on its own branch from %s" $inst_name [join $pin_names ,] [$feed getName]]
 }
+global_connect
+detailed_placement
+
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Read the constraints again
 # Port budgets now refer to the registers' mean clock arrival, which only

@@ -12,11 +12,11 @@ proc um {value} { return [expr {round($value * $::dbu)}] }
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Outline
-# The die was sized by the first synthesis of the full RTL (84,967 cells) for
-# 46% utilization once every register has its scan twin, at 1.5:1 with the
-# long edges west and east. Emptied, the two sizes are computed again.
-set die_width 154.656
-set die_height 231.120
+# The die was sized by the synthesis of the full RTL (79,179 cells) for 46%
+# utilization once every register has its scan twin, at 1.5:1 with the long
+# edges west and east. Emptied, the two sizes are computed again.
+set die_width 148.608
+set die_height 222.480
 set core_margin 1.08
 if {$die_width eq ""} {
   set area 0.0
@@ -58,9 +58,9 @@ proc macros_of {master_name} {
   }
   return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
 }
-proc place_fixed {inst x y orient} {
+proc place_fixed {inst x y orient {shift 0.0}} {
   $inst setOrient $orient
-  $inst setLocation [um [snap $x 0.432]] [um [snap $y 0.048]]
+  $inst setLocation [um [expr {[snap $x 0.432] + $shift}]] [um [snap $y 0.048]]
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %-44s %-3s at (%.3f, %.3f)" [$inst getName] $orient \
     [expr {[lindex [$inst getLocation] 0] / double($::dbu)}] [expr {[lindex [$inst getLocation] 1] / double($::dbu)}]]
@@ -117,7 +117,12 @@ foreach inst $tail_banks index {0 1 2 3 4 5 6 7} {
 set prefetch_channel [expr {max(14.04, 2 * ($halo_x + $prefetch_band) + 8.64)}]
 set prefetch_y [expr {$core_bottom + 2.16}]
 place_fixed [lindex $prefetch_rams 0] [expr {$centre_x - $prefetch_channel / 2.0 - $prefetch_width}] $prefetch_y MY
-place_fixed [lindex $prefetch_rams 1] [expr {$centre_x + $prefetch_channel / 2.0}] $prefetch_y R0
+# Shift the east one by four sites, half an M5 pitch, so that its pin column
+# lies between M5 tracks as its mirrored partner's does. The 128x64 view
+# starts its M4 supply stripes 0.024 um behind the pins, and with the pins
+# under an M5 track the router dropped vias onto them that touched the
+# stripes (313 shorts and spacing faults).
+place_fixed [lindex $prefetch_rams 1] [expr {$centre_x + $prefetch_channel / 2.0}] $prefetch_y R0 0.216
 if {$prefetch_y + $prefetch_height + 2.16 > $column_bottom} {
   error "floorplan: the die is too short for the prefetch macros below the tail banks"
 }

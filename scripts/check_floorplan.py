@@ -403,7 +403,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--floorplan", default="build/flow/floorplan.def")
     parser.add_argument("--placed", default="build/flow/placed.def")
-    parser.add_argument("--chains", default="build/flow/scan_chains.tsv")
+    parser.add_argument("--chains", default="build/flow/scan_chains_placed.tsv")
     parser.add_argument("--settings", default="flow/config.mk")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()

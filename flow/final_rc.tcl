@@ -1,0 +1,6 @@
+# Rawlins-CW wire values for the final report
+
+# Give M8 and M9 the extraction rules' resistance, because the platform sets
+# none and the drop analysis of the final report stops without it.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,120 @@
+# Rawlins-CW stage timing at one corner
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set libraries $platform/lib/NLDM
+set corner $::env(REPORT_CORNER)
+set mode $::env(REPORT_MODE)
+set parasitics $::env(REPORT_PARASITICS)
+set_thread_count 4
+
+# Read one corner alone, as sign-off does
+# With both corners in one session, derived figures such as generated views
+# and mean clock arrivals mix them.
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  foreach file [list asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib] {
+    read_liberty $libraries/$file
+  }
+}
+read_liberty $libraries/fakeregfile_32x46.lib
+read_liberty $libraries/fakeregfile_128x64.lib
+read_db $::env(FLOW_DB)
+
+# Read the mode's constraints for a built tree
+set ::clock_tree_built 1
+source [file dirname [info script]]/../constraints/cell_writer_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Annotate the wires
+source $platform/setRC.tcl
+switch $parasitics {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  default { read_spef $parasitics }
+}
+
+# Summary
+puts "\n== timing, $corner corner, $mode mode, $parasitics"
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Count hold misses
+set hold_paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+puts "hold misses [llength $hold_paths]"
+
+# Report the clock tree
+puts "\n== clock tree"
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1
+
+# Report the tree alone, without the derates of on-chip variation
+unset_timing_derate
+puts "\n== clock tree without derates"
+report_clock_latency -digits 1
+
+# Report the spread of register clock arrivals, without macros and clock gates
+foreach clock {clk_core clk_dq} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  puts [format "register clock arrival %s: %d registers, %.1f to %.1f ps, spread %.1f ps" $clock [llength $arrivals] \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+source [file dirname [info script]]/../constraints/cell_writer_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Count cells by threshold voltage
+set counts {L 0 R 0 SL 0}
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr counts $vt
+    incr cells
+  }
+}
+puts ""
+dict for {vt count} $counts {
+  puts [format "threshold %-4s %7d cells  %5.1f%%" ${vt}VT $count [expr {100.0 * $count / max(1, $cells)}]]
+}
+
+# Group the failing endpoints by unit
+# A unit is the first level of an instance name; ports count as their interface.
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^([a-z]+)_} $name -> interface] && [llength [get_ports -quiet $name]]} { return "port $interface\_*" }
+  regsub {^\\} $name {} name
+  return [lindex [split $name "./"] 0]
+}
+foreach {kind paths} [list setup [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] \
+    hold $hold_paths] {
+  puts "\n== failing $kind endpoints by unit (start unit -> end unit): count, worst slack ps"
+  set groups {}
+  foreach path $paths {
+    set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+    set slack [get_property $path slack]
+    if {![dict exists $groups $key]} { dict set groups $key [list 0 $slack] }
+    lassign [dict get $groups $key] count worst
+    dict set groups $key [list [incr count] [expr {min($worst, $slack)}]]
+  }
+  foreach {key value} [lsort -stride 2 -real -index {1 1} $groups] {
+    puts [format "%-60s %6d %8.1f" $key {*}$value]
+  }
+  puts "[llength $paths] failing $kind endpoints"
+}
+
+# Worst paths
+puts "\n== worst paths"
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1
