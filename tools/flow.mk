@@ -9,6 +9,7 @@ FLOW_RTL ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 FLOW_SDC := $(CURDIR)/constraints/cell_writer_func.sdc
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_CORES ?= 4
+FLOW_ROUTE_CORES ?= 8
 
 GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
@@ -28,9 +29,26 @@ FLOW_ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory
   DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(FLOW_CORES) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
+# Global and detailed routing get more threads than the other stages.
+FLOW_ORFS_ROUTE = $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES)
+
+# The tree builder spends skew on data paths unless -max_skew bounds it. At
+# 25 ps, which includes its own reserve for routing, its skew at clk_core
+# fell from 27 to 15 ps for 30 ps more insertion delay.
+FLOW_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 25
+
 # Lines of flow/config.mk under one heading
 FLOW_MARK := \#
 flow_settings = awk '/^$(FLOW_MARK) [A-Z]/ { keep = ($$$$0 == "$(FLOW_MARK) $(1)") } keep' $(FLOW_CONFIG)
+
+# Write a stage database as DEF: $(1) database, $(2) DEF, $(3) log
+flow_def = FLOW_DB=$(1) FLOW_DEF=$(2).new $(LAYPNR) -exit $(CURDIR)/tools/write_def.tcl > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }; mv $(2).new $(2)
+
+# Time a stage at one corner and mode: $(1) database, $(2) parasitics, $(3) corner, $(4) mode, $(5) report
+flow_timing = FLOW_DB=$(1) REPORT_PARASITICS=$(2) REPORT_CORNER=$(3) REPORT_MODE=$(4) \
+  $(LAYPNR) -exit $(CURDIR)/flow/report_timing.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }; \
+  grep -A5 '^== timing' $(5); grep '^hold misses' $(5)
 
 # Write a stamp from the hash of a command's output, touching it only on change
 # A stage runs again only when the content of its inputs changes: its stamp
@@ -42,13 +60,17 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan place place-report flow-clean FORCE
+.PHONY: synth floorplan place place-report cts grt route final handoff flow-clean FORCE
 
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.def
 place: $(FLOW_BUILD)/placed.def
+cts: $(FLOW_BUILD)/cts.def
+grt: $(FLOW_BUILD)/grt.def
+route: $(FLOW_BUILD)/routed.def
+final: $(FLOW_BUILD)/final.def
 
 # Synthesis
 $(FLOW_STAMPS)/synth: FORCE
@@ -87,6 +109,7 @@ $(FLOW_BUILD)/placed.def: $(FLOW_STAMPS)/place
 	@echo "flow: placement"
 	$(FLOW_ORFS) do-place > $(FLOW_LOGS)/place.log 2>&1 || { tail -30 $(FLOW_LOGS)/place.log; exit 1; }
 	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/placed.odb
+	cp $(FLOW_REPORTS)/scan_chains.tsv $(FLOW_BUILD)/scan_chains_placed.tsv
 	cp $(FLOW_REPORTS)/scan_chains.tsv $(FLOW_BUILD)/scan_chains.tsv
 	FLOW_DB=$(FLOW_BUILD)/placed.odb FLOW_DEF=$(FLOW_BUILD)/placed.def.new \
 	  $(LAYPNR) -exit $(CURDIR)/tools/write_def.tcl > $(FLOW_LOGS)/placed_def.log 2>&1
@@ -104,7 +127,96 @@ place-report: $(FLOW_BUILD)/placed.def
 	FLOW_DEF=$(FLOW_BUILD)/placed.def FLOW_IMAGE=$(FLOW_BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit $(CURDIR)/flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 
+# Clock tree: the trees, SRAM clocks, scan order by clock leaf, repair at both corners
+$(FLOW_STAMPS)/cts: $(FLOW_BUILD)/placed.def FORCE
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/placed.def $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,cts.tcl cts_repair.tcl scan_reorder.tcl); \
+	  $(call flow_settings,Design); $(call flow_settings,Clock tree); echo '$(FLOW_DONT_USE) $(FLOW_CTS_ARGS)'; $(LAYPNR) -version)
+
+$(FLOW_BUILD)/cts.def: $(FLOW_STAMPS)/cts
+	@echo "flow: clock tree"
+	$(FLOW_ORFS) CTS_ARGS='$(FLOW_CTS_ARGS)' do-cts > $(FLOW_LOGS)/cts.log 2>&1 || { tail -30 $(FLOW_LOGS)/cts.log; exit 1; }
+	@grep -E 'CTS-0901|scan reorder: [0-9]+ registers|Inserted [0-9]+ hold buffers' $(FLOW_LOGS)/4_1_cts.log
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
+	cp $(FLOW_REPORTS)/scan_chains_cts.tsv $(FLOW_BUILD)/scan_chains.tsv
+	$(call flow_timing,$(FLOW_BUILD)/cts.odb,placement,slow,func,$(FLOW_BUILD)/timing_cts_slow.txt)
+	$(call flow_timing,$(FLOW_BUILD)/cts.odb,placement,fast,func,$(FLOW_BUILD)/timing_cts_fast.txt)
+	$(call flow_def,$(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/cts.def,$(FLOW_LOGS)/cts_def.log)
+
+# Global route, with repair on its wires
+$(FLOW_STAMPS)/grt: $(FLOW_BUILD)/cts.def FORCE
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/cts.def $(FLOW_SDC); \
+	  $(call flow_settings,Design); $(call flow_settings,Global route); echo '$(FLOW_DONT_USE)'; $(LAYPNR) -version)
+
+$(FLOW_BUILD)/grt.def: $(FLOW_STAMPS)/grt
+	@echo "flow: global route"
+	$(FLOW_ORFS_ROUTE) do-5_1_grt > $(FLOW_LOGS)/grt.log 2>&1 || { tail -30 $(FLOW_LOGS)/grt.log; exit 1; }
+	@grep -E 'GRT-0096|GRT-0012|overflow' $(FLOW_LOGS)/5_1_grt.log | tail -5
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/grt.odb
+	cp $(FLOW_REPORTS)/congestion.rpt $(FLOW_BUILD)/grt_congestion.rpt 2>/dev/null || : > $(FLOW_BUILD)/grt_congestion.rpt
+	$(call flow_timing,$(FLOW_BUILD)/grt.odb,global_routing,slow,func,$(FLOW_BUILD)/timing_grt_slow.txt)
+	$(call flow_timing,$(FLOW_BUILD)/grt.odb,global_routing,fast,func,$(FLOW_BUILD)/timing_grt_fast.txt)
+	$(call flow_def,$(FLOW_BUILD)/grt.odb,$(FLOW_BUILD)/grt.def,$(FLOW_LOGS)/grt_def.log)
+
+# Detailed route and filler cells
+$(FLOW_STAMPS)/route: $(FLOW_BUILD)/grt.def FORCE
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/grt.def; \
+	  $(call flow_settings,Design); $(LAYPNR) -version)
+
+$(FLOW_BUILD)/routed.def: $(FLOW_STAMPS)/route
+	@echo "flow: detailed route"
+	$(FLOW_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_LOGS)/route.log 2>&1 \
+	  || { tail -30 $(FLOW_LOGS)/route.log; exit 1; }
+	@grep -E 'DRT-0199|Number of violations|Total wire length' $(FLOW_LOGS)/5_2_route.log | tail -4
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
+	$(call flow_def,$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/routed.def,$(FLOW_LOGS)/routed_def.log)
+
+# Final database, extraction, GDS, sign-off DEF, picture and timing at both corners and modes
+$(FLOW_STAMPS)/final: $(FLOW_BUILD)/routed.def FORCE
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/routed.def $(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc \
+	  $(addprefix $(CURDIR)/flow/,final_rc.tcl report_timing.tcl picture.tcl); \
+	  $(call flow_settings,Design); $(call flow_settings,Finish); $(LAYPNR) -version)
+
+$(FLOW_BUILD)/final.def: $(FLOW_STAMPS)/final
+	@echo "flow: final database and GDS"
+	$(FLOW_ORFS) do-finish > $(FLOW_LOGS)/final.log 2>&1 || { tail -30 $(FLOW_LOGS)/final.log; exit 1; }
+	$(FLOW_ORFS) do-gds > $(FLOW_LOGS)/gds.log 2>&1 || { tail -30 $(FLOW_LOGS)/gds.log; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef
+	$(foreach corner,slow fast,$(foreach mode,func shift,\
+	  $(call flow_timing,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/final.spef,$(corner),$(mode),$(FLOW_BUILD)/timing_final_$(corner)_$(mode).txt);))
+	$(call flow_def,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/final.def.tmp,$(FLOW_LOGS)/final_def.log)
+	FLOW_DEF=$(FLOW_BUILD)/final.def.tmp FLOW_IMAGE=$(FLOW_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit $(CURDIR)/flow/picture.tcl > $(FLOW_LOGS)/final_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/final_picture.log; exit 1; }
+	mv $(FLOW_BUILD)/final.def.tmp $(FLOW_BUILD)/final.def
+
+# Hand-off views: abstract, timing model and parasitics at each corner, netlist, constraints and GDS
+# Each corner's model is written in a session of its own, from constraints
+# without the driving cells, which would otherwise count into every arc.
+HANDOFF := $(CURDIR)/build/handoff/base
+HANDOFF_SDC := $(FLOW_BUILD)/views/cell_writer_func_undriven.sdc
+
+handoff: $(HANDOFF)/cell_writer.gds
+
+$(HANDOFF)/cell_writer.gds: $(FLOW_BUILD)/final.def $(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc $(CURDIR)/flow/views.tcl
+	@echo "flow: hand-off views"
+	@mkdir -p $(HANDOFF) $(dir $(HANDOFF_SDC))
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_SDC)
+	$(foreach corner,slow fast,\
+	  FLOW_DB=$(FLOW_BUILD)/final.odb VIEW_CORNER=$(corner) VIEW_SDC=$(HANDOFF_SDC) VIEW_DIR=$(HANDOFF) \
+	  $(LAYPNR) -exit $(CURDIR)/flow/views.tcl > $(FLOW_LOGS)/views_$(corner).log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/views_$(corner).log; exit 1; };)
+	cp $(FLOW_BUILD)/final.v $(HANDOFF)/cell_writer.v
+	cp $(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc $(HANDOFF)/
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/cell_writer.gds.new
+	mv $(HANDOFF)/cell_writer.gds.new $(HANDOFF)/cell_writer.gds
+	@ls -l $(HANDOFF)
+
 flow-clean:
-	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_BUILD)/objects $(FLOW_STAMPS) $(addprefix $(FLOW_BUILD)/,synth.v floorplan.odb floorplan.def placed.odb placed.def)
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_BUILD)/objects $(FLOW_STAMPS) $(FLOW_BUILD)/views $(HANDOFF)
+	rm -f $(addprefix $(FLOW_BUILD)/,synth.v floorplan.odb floorplan.def placed.odb placed.def scan_chains.tsv scan_chains_placed.tsv cts.odb cts.def grt.odb grt.def \
+	  routed.odb routed.def final.odb final.def final.gds final.v final.spef final.png)
 
 FORCE:

@@ -39,7 +39,10 @@ read_rtl -top cell_writer {*}$sources
 read_sdc -read_dir /opt/signoff $constraints
 
 # Synthesize
-synthesize -effort high
+# Keep the inner stages as hints for the equivalence check
+set stages [file join [file dirname $netlist] stages]
+file delete -force $stages
+synthesize -effort high -stages $stages
 report_results
 report_cell_usage
 write_netlist $netlist
