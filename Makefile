@@ -47,12 +47,14 @@ check-floorplan: place
 
 # Run the sign-off command's source checks
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
 
 # Everything CI runs
-ci: signoff-ci place equivalence early check-floorplan
+ci: signoff-ci place equivalence early check-floorplan four-state scan-shift
 	@echo "ci: all steps passed"
 
-# Rebuild every level and run the sign-off command
-signoff: final
+# Rebuild every stage to GDS, run the own checks on the final layout, then sign-off
+signoff: final handoff
+	$(MAKE) checks CHECKS_DB=$(FLOW_BUILD)/final.odb CHECKS_DEF=$(FLOW_BUILD)/final.def \
+	  CHECKS_CHAINS=$(FLOW_BUILD)/scan_chains.tsv
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
