@@ -3,10 +3,14 @@ include = "signoff/cell_writer.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout folder; a run on a kept copy of the layout sets it with -D
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]
