@@ -1,0 +1,13 @@
+run,date,commit_or_rtl_hash,stage,clock_ps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+cts-01,2026-12-19,RTL before 23:45 (86980 synthesized cells),cts,1111,-232.9,-3674184,2.0,,,19409,,scan_en setup timed through the crossing bound; SRAM clocks on leaf nets (rclk 477 ps); 18124 hold buffers; repair figures of both corners
+cts-02,2026-12-20,c32ca438947c,cts,1111,24.4,0,10.0,,,18958,,scan_en setup cut in layout constraints; SRAM clock buffers; 16433 hold buffers (+7.4% area); repair figures of both corners
+cts-03,2026-12-20,c32ca438947c,cts,1111,8.8,0,7.4,,,18077,113653,scan chains ordered by clock leaf; BUFx12f SRAM clock buffers; 4747 hold buffers; placement estimates; hold at fast corner; cells include taps
+cts-04,2026-12-20,c32ca438947c,cts,1111,6.6,0,4.1,,,18095,113867,tree skew 29.9 ps; 5302 hold buffers; placement estimates; hold at fast corner; cells include taps
+grt-01,2026-12-20,c32ca438947c,grt,1111,14.4,0,7.9,22,,18231,115450,22 edges one track over derated capacity with free tracks; adjustment trials gave 16 and 14; global-route estimates; hold at slow corner; cells include taps
+route-01,2026-12-20,c32ca438947c,route,1111,,,,22,313,,,313 violations at the east prefetch macro pins; macro moved 0.032 um in a trial routed with 0 violations
+final-01,2026-12-20,dd8a8f8cab15,final,1111,47.3,0,-1.1,8,0,16536,97363,old die 154.656 x 231.120; extracted; flow report hold -1.1 ps at one arr_* path at slow corner; sign-off slack and electrical passed; floorplan check failed at 42.8% utilization
+final-02,2026-12-20,dd8a8f8cab15,final,1111,14.8,0,-0.3,30,0,,,die resized to 148.608 x 222.480; extracted; register clock spread 41.2 ps at slow corner; flow report hold -0.3 ps at one arr_* path at fast corner
+final-03,2026-12-20,dd8a8f8cab15,final,1111,24.2,0,0.4,26,0,16558,98404,tree bounded by -max_skew 25; register clock spread 28.6 ps slow; sign-off slack passed with hold +0.1 ps at FF on an arr_* input path
+final-04,2026-12-20,dd8a8f8cab15,final,1111,15.0,0,4.8,27,0,16677,99748,layout-only -10 ps minimum input delay; register clock spread 57.8 ps slow from the SRAM clock buffer loading a BUFx2 of the tree
+final-05,2026-12-20,dd8a8f8cab15,final,1111,19.7,0,8.6,26,0,16693,99870,SRAM clocks on two-buffer branches; register clock spread 29.5 ps slow and 21.8 ps fast; hold +16.8 ps slow; 6903 hold buffers
+final-06,2026-12-20,dd8a8f8cab15,final,1111,6.5,0,5.9,34,0,16670,99800,SRAM clocks on three-buffer branches from three levels above the leaf; clock pins 315.8-362.7 ps at SS with macros; register late spread 25.0 ps SS and 21.5 ps FF; 6866 hold buffers; base database for sign-off
