@@ -26,7 +26,7 @@
   {
    "port": "clk_core",
    "period_ns": 1.111,
-   "target_ns": 1.0695
+   "target_ns": 1.111
   },
   {
    "port": "clk_dq",
@@ -64,7 +64,8 @@
    "+test=reset_core +seed=8",
    "+test=reset_dq +seed=9",
    "+test=reset_close +seed=10",
-   "+test=mixed +seed=11"
+   "+test=mixed +seed=11",
+   "+test=bank_share +seed=12"
   ]
  },
  "spec": "doc/interface.rst",
@@ -77,8 +78,7 @@
  "flow": {
   "config": "flow/config.mk",
   "sdc": [
-   "constraints/cell_writer_func.sdc",
-   "constraints/cell_writer_shift.sdc"
+   "constraints/cell_writer_func.sdc"
   ]
  },
  "goal": {

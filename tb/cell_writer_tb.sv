@@ -20,6 +20,9 @@ module cell_writer_tb;
   localparam int REQUEST_WINDOW = 8;
   localparam int PROGRESS_LIMIT = 2000;
   localparam int LINK_WAIT_LIMIT = 64;
+  localparam int TRICKLE_GAP = 3;
+  localparam int SHARE_LEAD_LIMIT = 2;
+  localparam int ENTRY_WAIT_LIMIT = 24;
   localparam int ERRORS_PRINTED = 20;
 
   // Design ports
@@ -63,7 +66,7 @@ module cell_writer_tb;
     longint      not_before;
   } stimulus_t;
 
-  typedef enum int {REFILL_REQUEST, REFILL_HOLD, REFILL_CONTINUOUS, REFILL_BURSTS} refill_mode_t;
+  typedef enum int {REFILL_REQUEST, REFILL_HOLD, REFILL_CONTINUOUS, REFILL_BURSTS, REFILL_TRICKLE} refill_mode_t;
 
   // Run settings
   string test_name = "workload";
@@ -124,6 +127,8 @@ module cell_writer_tb;
   logic [63:0] fr_word = '0;
   int burst_words_left = 0;
   int burst_gap_left = 0;
+  int trickle_wait = 0;
+  int ready_low_cycles = 0;
   bit pool_exhausted = 0;
   bit [7:0] recent_words = '0;
   longint level_upper_history[REQUEST_WINDOW];
@@ -142,6 +147,19 @@ module cell_writer_tb;
   longint accepted_words = 0;
   longint last_activity = 0;
   bit progress_exempt = 0;
+
+  // Lanes that share a buffer bank, pairwise
+  int share_partner[LANES];
+  int share_bank[LANES];
+  int share_sent[LANES];
+  int share_written[LANES];
+  int share_lane[int];
+  int share_lead_max = 0;
+
+  // Cells with a latency limit of their own, by descriptor serial
+  int watch_limit[int];
+  longint watch_arrival[int];
+  int watch_latency_max = 0;
 
   // Failures
   int failures = 0;
@@ -325,6 +343,9 @@ module cell_writer_tb;
           fail($sformatf("cycle %0d: lane %0d accepted a cell %0d cycles into a core reset", core_cycle, lane, core_reset_samples));
         end
         model.accept(lane, int'(entry.queue), entry.sop, entry.eop, entry.desc, core_cycle, quiet);
+        if (entry.desc[63:56] != CONFIG_TYPE && watch_limit.exists(int'(entry.desc[31:0]))) begin
+          watch_arrival[int'(entry.desc[31:0])] = core_cycle;
+        end
         last_activity = core_cycle;
       end
     end
@@ -368,8 +389,56 @@ module cell_writer_tb;
         write.eop = bw_eop[bank];
         write.desc = bw_desc[bank*64 +: 64];
         model.bank_write(write);
+        count_shared_write(int'(write.desc[31:0]), bank);
+        check_watched_write(int'(write.desc[31:0]));
         last_activity = core_cycle;
       end
+    end
+  endfunction
+
+  // Keep two lanes that send every cell to one buffer bank within SHARE_LEAD_LIMIT writes of each other
+  // The specification sets no share. Round-robin service gives a lead of one write, and the limit allows one more.
+  function automatic void count_shared_write(int serial, int bank);
+    int lane;
+    int partner;
+    int lead;
+    if (!share_lane.exists(serial)) return;
+    lane = share_lane[serial];
+    share_lane.delete(serial);
+    share_written[lane]++;
+    if (bank != share_bank[lane]) begin
+      fail($sformatf("cycle %0d: a cell of lane %0d written to bank %0d, expected bank %0d", core_cycle, lane, bank, share_bank[lane]));
+    end
+    partner = share_partner[lane];
+    if (share_written[partner] >= share_sent[partner]) return;
+    lead = share_written[lane] - share_written[partner];
+    if (lead > share_lead_max) share_lead_max = lead;
+    if (lead > SHARE_LEAD_LIMIT) begin
+      fail($sformatf("cycle %0d: lane %0d has %0d bank writes and lane %0d only %0d, while both send every cell to one buffer bank",
+                     core_cycle, lane, share_written[lane], partner, share_written[partner]));
+    end
+  endfunction
+
+  // Time the cells that carry a limit of their own
+  function automatic void check_watched_write(int serial);
+    int latency;
+    if (!watch_arrival.exists(serial)) return;
+    latency = int'(core_cycle - watch_arrival[serial]);
+    if (latency > watch_latency_max) watch_latency_max = latency;
+    watch_arrival.delete(serial);
+    watch_limit.delete(serial);
+  endfunction
+
+  function automatic void check_watched_overdue();
+    int overdue[$];
+    foreach (watch_arrival[serial]) begin
+      if (core_cycle - watch_arrival[serial] > watch_limit[serial]) overdue.push_back(serial);
+    end
+    foreach (overdue[i]) begin
+      fail($sformatf("cycle %0d: cell with descriptor serial %0d not written %0d cycles after its transfer",
+                     core_cycle, overdue[i], watch_limit[overdue[i]]));
+      watch_arrival.delete(overdue[i]);
+      watch_limit.delete(overdue[i]);
     end
   endfunction
 
@@ -472,6 +541,7 @@ module cell_writer_tb;
       end
       check_core_outputs();
       check_progress();
+      check_watched_overdue();
       drive_lanes();
       report_model_errors();
       if (failures > 0 && core_cycle >= stop_cycle) finish_run();
@@ -555,6 +625,7 @@ module cell_writer_tb;
 
   function automatic void check_refill_outputs();
     if (dq_reset_samples > RESET_GRACE_DQ) dq_outputs_judged = 1;
+    ready_low_cycles = (fr_ready === 1'b0) ? ready_low_cycles + 1 : 0;
     if (dq_outputs_judged && ($isunknown(fr_ready) || $isunknown(fr_request))) begin
       fail($sformatf("clk_dq cycle %0d: unknown output: fr_ready %b fr_request %b", dq_cycle, fr_ready, fr_request));
     end
@@ -646,6 +717,14 @@ module cell_writer_tb;
             want = 1;
           end
         end
+        REFILL_TRICKLE: begin
+          if (trickle_wait > 0) begin
+            trickle_wait--;
+          end else begin
+            trickle_wait = TRICKLE_GAP;
+            want = 1;
+          end
+        end
         default: want = 0;
       endcase
       if (want) begin
@@ -669,7 +748,7 @@ module cell_writer_tb;
   end
 
   // Supply every pointer value once
-  function automatic void build_pointer_pool(bit alternate_parity);
+  function automatic void build_pointer_pool(bit alternate_parity, bit by_row);
     for (int p = 0; p < POINTERS; p++) pointer_pool[p] = 16'(p);
     for (int p = POINTERS - 1; p > 0; p--) begin
       int j = $urandom_range(p);
@@ -688,6 +767,16 @@ module cell_writer_tb;
         else even.push_back(pointer_pool[p]);
       end
       for (int p = 0; p < POINTERS; p++) pointer_pool[p] = p[0] ? odd[p/2] : even[p/2];
+    end
+
+    // Sort the pool into four quarters by block[1:0], so that every block of a quarter maps to the same four buffer banks
+    if (by_row) begin
+      logic [15:0] rows[4][$];
+      int next = 0;
+      for (int p = 0; p < POINTERS; p++) rows[pointer_pool[p][1:0]].push_back(pointer_pool[p]);
+      for (int row = 0; row < 4; row++) begin
+        foreach (rows[row][i]) pointer_pool[next++] = rows[row][i];
+      end
     end
   endfunction
 
@@ -1025,6 +1114,46 @@ module cell_writer_tb;
     end
     quiesce();
     progress_report("one_bank six streams");
+
+    // Hold all six write-back entries of one tail bank with streams, while two lanes send to queues of the same
+    // addresses in the other tail banks and one cell to a seventh queue of the bank. Every tail bank meets every
+    // pair of lanes. The seventh queue's cell must take an entry while the streams still run. The specification
+    // bounds that wait only by the stop of the oldest entry's queue, so ENTRY_WAIT_LIMIT is this bench's own.
+    for (int round = 0; round < 32; round++) begin
+      int bank = round % 8;
+      int probers[2];
+      int addresses[$];
+      int streams = 0;
+      probers[0] = 2 * (round / 8);
+      probers[1] = probers[0] + 1;
+      for (int address = 0; address < 32; address++) addresses.push_back(address);
+      addresses.shuffle();
+      start = core_cycle + 2;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane != probers[0] && lane != probers[1]) begin
+          send_packet(lane, 8 * addresses[streams] + bank, 48, start + 8);
+          streams++;
+        end
+      end
+
+      // Send each probed queue a cell before the streams and two while they run
+      for (int k = 0; k < 2; k++) begin
+        for (int pass = 0; pass < 3; pass++) begin
+          for (int i = 0; i < 6; i++) begin
+            int other = (bank + 1 + (i + 3 * k) % 7) % 8;
+            send_packet(probers[k], 8 * addresses[i] + other, 1, (i == 0) ? start + ((pass == 0) ? 0 : 12 + 12 * pass) : 0);
+          end
+          if (k == 0 && pass == 0) begin
+            send_packet(probers[k], 8 * addresses[6] + bank, 1, start + 18);
+            watch_limit[int'(lane_pending[probers[k]][$].desc[31:0])] = ENTRY_WAIT_LIMIT;
+          end
+        end
+      end
+      quiesce();
+    end
+    $display("one_bank: a cell that waited for a write-back entry was written after at most %0d cycles (limit %0d)",
+             watch_latency_max, ENTRY_WAIT_LIMIT);
+    progress_report("one_bank full write-back buffer");
   endtask
 
   // config: queue enables in mid-packet, several configuration cells in one cycle, prefetch marks
@@ -1069,6 +1198,30 @@ module cell_writer_tb;
     quiesce();
     progress_report("config several lanes");
 
+    // Set every queue's enable from every lane, with a packet one and three cycles after each setting
+    for (int round = 0; round < LANES; round++) begin
+      wait_lanes_idle(2000);
+      start = core_cycle + 3;
+      for (int batch = 0; batch < QUEUES / LANES; batch++) begin
+        longint at = start + 8 * batch;
+        for (int step = 0; step < 8; step++) begin
+          for (int j = 0; j < LANES; j++) begin
+            int q = LANES * batch + j;
+            int lane = (j + round) % LANES;
+            case (step)
+              0: send_config(lane, enable_desc(q, 0), at);
+              1, 5: send_packet((lane + 1) % LANES, q, 1, at + step);
+              3, 7: send_packet((lane + 2) % LANES, q, 1, at + step);
+              4: send_config(lane, enable_desc(q, 1), at + 4);
+              default: ;
+            endcase
+          end
+        end
+      end
+    end
+    quiesce();
+    progress_report("config every lane and queue");
+
     // Move the prefetch marks under burst traffic, the higher lane winning in one cycle
     burst_queues.delete();
     for (int q = 0; q < QUEUES; q++) burst_queues.push_back(q);
@@ -1103,6 +1256,8 @@ module cell_writer_tb;
 
   // starve: refill stops and resumes, then comes in bursts that fill the prefetch queue
   task automatic run_starve();
+    fill_by_trickle();
+
     burst_queues.delete();
     for (int q = 0; q < QUEUES; q++) burst_queues.push_back(q);
     burst_length_min = 1;
@@ -1338,6 +1493,99 @@ module cell_writer_tb;
     wait_cycles(500);
   endtask
 
+  // Fill the prefetch queue one word at a time while no cells arrive. With a gap before every word the last free
+  // word must still be taken, so the writer ends with 1,080 pointers, 256 words and a full window.
+  task automatic fill_by_trickle();
+    longint start = dq_cycle;
+    refill_mode = REFILL_TRICKLE;
+    while (!(ready_low_cycles > 64 && fr_offered)) begin
+      @(posedge clk_dq);
+      if (dq_cycle - start > 4000) begin
+        fail($sformatf("clk_dq cycle %0d: fr_ready still high after %0d clk_dq cycles of single refill words", dq_cycle, dq_cycle - start));
+        break;
+      end
+    end
+    $display("progress: clk_dq cycle %0d: fr_ready low after single refill words, %0d pointers held", dq_cycle, model.level());
+    if (model.level() != PREFETCH_CAPACITY) begin
+      fail($sformatf("clk_dq cycle %0d: fr_ready low with %0d pointers held and no cell traffic, expected %0d",
+                     dq_cycle, model.level(), PREFETCH_CAPACITY));
+    end
+    refill_mode = REFILL_REQUEST;
+  endtask
+
+  // Bring the queues of each lane (8n + lane) to the lane's slot, so that lanes with equal slots share a buffer bank
+  task automatic set_share_slots(int slot[LANES]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int n = 0; n < QUEUES / LANES; n++) begin
+        int needed = (slot[lane] - model.cell_count(8 * n + lane)) & 3;
+        if (needed > 0) send_packet(lane, 8 * n + lane, needed, 0);
+      end
+      share_partner[lane] = lane;
+    end
+    quiesce();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane && slot[other] == slot[lane]) share_partner[lane] = other;
+      end
+      if (share_partner[lane] == lane) fail($sformatf("bank_share: lane %0d has no partner", lane));
+    end
+  endtask
+
+  // Send one cell to each queue of every lane, all lanes starting together
+  task automatic share_round(int row);
+    longint start = core_cycle + 3;
+    string pairs = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      int slot = model.cell_count(lane) % 4;
+      share_bank[lane] = 4 * row + slot;
+      share_sent[lane] = 0;
+      share_written[lane] = 0;
+      for (int n = 0; n < QUEUES / LANES; n++) begin
+        if (model.cell_count(8 * n + lane) % 4 != slot) fail($sformatf("bank_share: queue %0d is not at slot %0d", 8 * n + lane, slot));
+        send_packet(lane, 8 * n + lane, 1, (n == 0) ? start : 0);
+        share_lane[int'(lane_pending[lane][$].desc[31:0])] = lane;
+        share_sent[lane]++;
+      end
+      if (share_partner[lane] > lane) pairs = {pairs, $sformatf(" %0d+%0d:bank%0d", lane, share_partner[lane], share_bank[lane])};
+    end
+    quiesce();
+    $display("progress: cycle %0d: lanes shared banks%s", core_cycle, pairs);
+    if (share_lane.size() != 0) fail($sformatf("bank_share: %0d cells of the round not written", share_lane.size()));
+    share_lane.delete();
+  endtask
+
+  // Move refill to the next quarter of the pool; the core reset discards the pointers that the writer holds
+  task automatic use_pool_quarter(int row);
+    longint start = core_cycle;
+    refill_mode = REFILL_HOLD;
+    while (fr_offered) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 1000) begin
+        fail($sformatf("cycle %0d: refill word not taken", core_cycle));
+        finish_run();
+      end
+    end
+    pool_next = row * (POINTERS / 4);
+    core_reset_pulse(10);
+    wait_core_ready(400);
+    refill_mode = REFILL_REQUEST;
+  endtask
+
+  // bank_share: pairs of lanes send every cell to one buffer bank, in all sixteen banks and with two pairings
+  task automatic run_bank_share();
+    int paired_up[LANES] = '{0, 0, 1, 1, 2, 2, 3, 3};
+    int paired_across[LANES] = '{3, 0, 0, 1, 1, 2, 2, 3};
+    for (int row = 0; row < 4; row++) begin
+      if (row > 0) use_pool_quarter(row);
+      set_share_slots(paired_up);
+      for (int round = 0; round < 4; round++) share_round(row);
+      set_share_slots(paired_across);
+      for (int round = 0; round < 4; round++) share_round(row);
+      progress_report($sformatf("bank_share banks %0d to %0d", 4 * row, 4 * row + 3));
+    end
+    $display("bank_share: a lane led its partner by at most %0d bank writes (limit %0d)", share_lead_max, SHARE_LEAD_LIMIT);
+  endtask
+
   // Run
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1354,7 +1602,7 @@ module cell_writer_tb;
       level_lower_history[i] = 0;
     end
     model = new(LATENCY_LIMIT, corrupt_cell);
-    build_pointer_pool(test_name == "banks8");
+    build_pointer_pool(test_name == "banks8", test_name == "bank_share");
     watchdog_cycles = (test_name == "workload") ? workload_cycles + 30000 : 60000;
     $display("cell_writer_tb: test %s, seed %0d, clk_core period %.4f ns", test_name, seed, period_ns);
 
@@ -1371,6 +1619,7 @@ module cell_writer_tb;
       "reset_dq": run_reset_dq();
       "reset_close": run_reset_close();
       "mixed": run_mixed();
+      "bank_share": run_bank_share();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
