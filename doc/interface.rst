@@ -677,3 +677,16 @@ differ in ``block[0]``, which puts the two blocks taken in one cycle in
 different buffer banks. Without the stagger all eight cells of a cycle fall
 in one slot and reach only four buffer banks. The testbench supplies each
 pointer value once in a simulation and never offers a block again.
+
+Three bounds hold under contention, and the testbench checks each of them:
+
+* Fairness at a buffer bank. While two lanes each send every cell to the same
+  buffer bank, neither lane's bank writes run more than two ahead of the
+  other's until the other lane has written all its cells (run bank_share).
+* Wait for a write-back entry. A cell whose group finds all six write-back
+  entries of its tail bank in use is written within 24 ``clk_core`` cycles
+  of its transfer (run one_bank; 15 cycles were measured).
+* Idle fill. With no cells arriving, the writer takes refill words however
+  they are spaced until it holds exactly 1,080 pointers, 256 words in the
+  prefetch queue and 56 pointers in the window, and only then holds
+  ``fr_ready`` at 0 (run starve).
