@@ -72,6 +72,8 @@ foreach clock {clk_core clk_dq} {
   puts [format "register clock arrival %s: %d registers, %.1f to %.1f ps, spread %.1f ps" $clock [llength $arrivals] \
     [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
+
+# Restore the derates
 source [file dirname [info script]]/../constraints/cell_writer_$mode.sdc
 set_propagated_clock [all_clocks]
 

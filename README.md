@@ -37,10 +37,10 @@ views, which are typical only, are estimates.
 | M7 reservation | a third of the tracks | 33.07% (768 of 2,322), 6 tracks short | check_targets.py on final-06 |
 | Static IR drop | at most 2.5% a rail | **6.34% VDD, 5.59% VSS** at the tail banks; 1.7% at cells (estimate) | signoff-01 |
 | Clock skew (plan) | under 40 ps at SS | 44.2 ps with SRAM clocks, 25.0 ps between registers | check_targets.py, final-06 |
-| Scan | full scan, one clock a chain | 18,058 flops on 16 chains; shift simulation passes on every chain | scan-shift on the tree database |
+| Scan | full scan, one clock a chain | 18,058 flops on 16 chains; shift simulation passes on every chain | scan-shift on the placed and tree databases |
 | DRC, LVS | no class of error beyond a stock block's | passed | signoff-01 |
 | Equivalence | netlists equal to the RTL | passed (equiv, rtl); placed netlist proved in CI | signoff-01, CI |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | passed; one survivor left | signoff-01 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | passed; one survivor left, which changes no output | signoff-01 |
 
 ## Status
 
@@ -49,11 +49,16 @@ RTL change needs a reason from a report, a review or a failing test. The
 floorplan outline is fixed at 148.608 x 222.480 um with a core margin of
 1.08 um.
 
-Whole sign-off run `signoff-01` (record `runs/signoff-01.rst`) gave SIGNOFF
-FAIL on these checks, each now listed in `signoff/pending` with its figure:
+Whole sign-off run `signoff-01` (record `runs/signoff-01.rst`) failed one
+check, now listed in `signoff/pending` with its figure:
 
 - `ir`: static drop 6.34% on VDD and 5.59% on VSS at the tail banks' supply
   pins, against 2.5%.
+
+Its checks `clocks`, `sdc`, `constrained`, `exceptions`, `goals` and `record`
+had not finished when this was written, so no verdict line of that run is
+quoted here. CI's early run judges `sdc`, `constrained` and `exceptions` on
+the placed design at every landing.
 
 The project's own checks that miss a target stand in `signoff/pending` under
 keys without a colon: clock skew including the SRAM clock pins (44.2 ps),
@@ -65,7 +70,7 @@ Open beyond the pending list:
 - The timing ECO to 935 MHz, its sign-off configuration and the hand-off of
   that revision have not been started.
 - The committed layout scripts build run `final-06`, which differs from the
-  signed-off `final-03` only in the SRAM clock branches and a layout-only
+  `final-03` layout that `signoff-01` judged only in the SRAM clock branches and a layout-only
   input hold margin. `final-06` was timed by the flow's own reports (setup
   +6.5 ps at SS, hold +5.9 ps at FF), not by a whole sign-off run.
 - The protocol models were written alongside the RTL, not before it.
