@@ -44,3 +44,33 @@ Not checked here: the detailed route's antenna, DRC and LVS decks, power and
 IR drop (the final report's own analysis, with its default activity and the
 block's M9 pins as sources, reads 58.5 mV worst on VDD, 9.3% of 0.63 V),
 and the hand-off views against a top level.
+
+Sign-off of timing on this database
+-----------------------------------
+
+``signoff run signoff/cell_writer.toml --only slack,electrical,clocks --out
+build/signoff/timing -j 4`` took 86 minutes, most of it in the clocks
+check's audit of the 2,555 ports in each mode::
+
+  PASS  electrical   13 of 13 items passed, 1354 s
+  PASS  slack        36 of 36 items passed, 1358 s
+  PASS  clocks       16 of 16 items passed, 5153 s
+  figures: period_ns=1.111 setup_slack_ns=0.013297 hold_slack_ns=0.007834
+  SIGNOFF PARTIAL cell_writer (not signed off): 3 passed; not run: ...
+
+=========================== ======= ======= =======
+Sign-off figure             SS      TT      FF
+=========================== ======= ======= =======
+setup slack, func (ps)      +13.3   +160.8  +237.0
+setup slack, shift (ps)     +4004.8 +4338.6 +4414.8
+hold slack, func and shift  +18.3   +12.2   +7.8
+(ps)
+mean clock arrival of       340.2   243.6   188.6
+clk_core (ps)
+=========================== ======= ======= =======
+
+Sign-off also gave a clock skew of 24.7 ps, a port skew of 14.0 ps and a
+clock slew of 26.2 ps at the typical corner. Its setup slack at SS is
+6.8 ps more than the flow's own report. The final stage was run once more
+after the report script changed: ``final.def`` came out identical, and
+the GDS differs only in its time stamp.

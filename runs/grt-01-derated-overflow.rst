@@ -28,7 +28,8 @@ adjustment 0.15 on M3, 0.25 on the rest     14
 
 None reached zero, so the stock adjustment was kept, and the detailed route
 of this database was run to see whether these edges matter. It ended with
-313 violations, none of them at these edges (run route-01). The smaller
-netlist of RTL ``dd8a8f8cab15`` left 8 such edges (run final-01), and its
-detailed route closed with no violation. No edge was short of physical
-tracks in any run. The overflow is therefore reported as 8, not zero.
+313 violations, none of them at these edges (run route-01). Every later run
+left such edges too (8 on the old die in final-01, 26 to 34 on the resized
+die in final-02 to final-06), and every detailed route from final-01 on
+closed with no violation. No edge was short of physical tracks in any run.
+The overflow is therefore reported as these counts, not as zero.

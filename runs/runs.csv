@@ -10,6 +10,6 @@ final-02,2026-12-20,dd8a8f8cab15,final,1111,14.8,0,-0.3,30,0,,,die resized to 14
 final-03,2026-12-20,dd8a8f8cab15,final,1111,24.2,0,0.4,26,0,16558,98404,tree bounded by -max_skew 25; register clock spread 28.6 ps slow; sign-off slack passed with hold +0.1 ps at FF on an arr_* input path
 final-04,2026-12-20,dd8a8f8cab15,final,1111,15.0,0,4.8,27,0,16677,99748,layout-only -10 ps minimum input delay; register clock spread 57.8 ps slow from the SRAM clock buffer loading a BUFx2 of the tree
 final-05,2026-12-20,dd8a8f8cab15,final,1111,19.7,0,8.6,26,0,16693,99870,SRAM clocks on two-buffer branches; register clock spread 29.5 ps slow and 21.8 ps fast; hold +16.8 ps slow; 6903 hold buffers
-final-06,2026-12-20,dd8a8f8cab15,final,1111,6.5,0,5.9,34,0,16670,99800,SRAM clocks on three-buffer branches from three levels above the leaf; clock pins 315.8-362.7 ps at SS with macros; register late spread 25.0 ps SS and 21.5 ps FF; 6866 hold buffers; base database for sign-off
+final-06,2026-12-20,dd8a8f8cab15,final,1111,6.5,0,5.9,34,0,16670,99800,SRAM clocks on three-buffer branches from three levels above the leaf; clock pins 315.8-362.7 ps at SS with macros; register late spread 25.0 ps SS and 21.5 ps FF; 6866 hold buffers; sign-off slack, electrical and clocks passed (setup +13.3 ps SS, hold +7.8 ps FF, skew 24.7 ps)
 place-01,2026-12-19,21719e0f (RTL hash),place,1111,0.0,0,-7.1,62,,17548,108232,placement estimate; -17.6 ps WNS and -126.7 ps TNS at 1069.5 ps; depth 2
 signoff-01,2026-12-20,bcab52b,signoff,1111,,,,,0,,98404,whole sign-off on final-03: ir failed (VDD 6.34%, VSS 5.59%); slack, drc, lvs, equiv, rtl, gatesim, crossings passed

@@ -71,8 +71,10 @@ Open beyond the pending list:
   that revision have not been started.
 - The committed layout scripts build run `final-06`, which differs from the
   `final-03` layout that `signoff-01` judged only in the SRAM clock branches and a layout-only
-  input hold margin. `final-06` was timed by the flow's own reports (setup
-  +6.5 ps at SS, hold +5.9 ps at FF), not by a whole sign-off run.
+  input hold margin. On `final-06`, sign-off's `slack`, `electrical` and
+  `clocks` checks passed (setup +13.3 ps at SS, hold +7.8 ps at FF, clock
+  skew 24.7 ps, port skew 14.0 ps; record `runs/final-06-base-database.rst`),
+  but no whole sign-off run has judged it.
 - The protocol models were written alongside the RTL, not before it.
 - The testbench supplies every block pointer once and never recycles blocks,
   so the dequeue side's obligation to keep a queue's last block is covered
