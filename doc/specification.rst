@@ -570,9 +570,10 @@ Routing and the M7 reservation
 
 Signals use M1 to M7, and M7 is vertical. A third of the M7 tracks is reserved
 for routes of the top level that cross the block. The floorplan script draws
-the reservation as routing blockages, one stripe of 16 tracks (1.024 um) in
-every 48 tracks (3.072 um) across the width, so every placement and global
-route sees the loss. The bank write
+the reservation as routing blockages, stripes of 16 tracks (1.024 um) every 48
+tracks (3.072 um), as many as fit across the width and centred on it, so every
+placement and global route sees the loss. The die's 2,322 tracks hold 49
+stripes, 784 tracks or 33.8%. The bank write
 buses stay short horizontal stubs on M4 and M6 from the east strip to their
 pins. The long north-south distribution inside the router is the lane bus, on M5
 and the free two thirds of M7. The macros block M1 to M4, and M5 to M7 pass
@@ -593,14 +594,15 @@ Power grid
      - Rails along the rows
    * - M5
      - vertical
-     - Sparse straps from the rails upward, which also join the macros' M4
-       supply pins
+     - Straps every 10.8 um from the rails upward, and over each macro every
+       1.08 um, which join its M4 supply pins
    * - M6
      - horizontal
-     - Sparse straps
+     - Straps every 10.8 um, and over each tail bank every 1.536 um
    * - M7
      - vertical
-     - Straps that join M6 to M8, placed between the reserved stripes
+     - Straps that join M6 to M8, in every fourth gap between the reserved
+       stripes and in every gap over a tail bank
    * - M8
      - horizontal
      - Main mesh
@@ -608,10 +610,19 @@ Power grid
      - vertical
      - Main mesh, and the block's supply pins
 
-The pitches are planned with the first placement. The static drop must stay
-within 2.5% on each rail, with 1.5 mW in each SRAM macro (estimate), 15 mW for
-the ten. The via arrays between M6 and M7 and between M8 and M9 need a wider cut
-pitch than the grid generator's default, which breaks the via spacing rules.
+The static drop must stay within 2.5% on each rail. The specification's
+1.5 mW for each SRAM macro is taken on top of the power that the macro views
+give for the workload, so the sign-off analysis takes about 6.5 mW in each
+macro, about 9 mA at 0.7 V (estimate, since the views are abstract). That
+current enters each macro's M4 stripes near their middle, and a sparse grid
+dropped 44 mV there (run signoff-01). The grid over the tail banks therefore
+carries it up within a few microns: M5 straps every 1.08 um across the M4 stripes, M6
+straps every 1.536 um and a pair of M7 straps in each free gap of the
+reservation, which the M8 mesh joins. The prefetch macros face each other
+across a channel too narrow for M6 straps of their own, so they have the dense
+M5 straps alone. The via arrays between M6 and M7 and between M8 and M9 need a
+wider cut pitch than the grid generator's default, which breaks the via
+spacing rules.
 
 Clock trees
 ~~~~~~~~~~~
@@ -620,14 +631,16 @@ The ``clk_core`` tree has about 17,950 sinks, some of them behind clock gates.
 It starts at the north edge, balances the port registers on the west and east
 edges, and clocks the tail banks and the prefetch macros' read clock from the
 register tree, not from a separate macro tree. Each macro clock pin hangs on a
-branch of two buffers, a small one beside the tree net's driver and a large
-one at the macro (run record Final: SRAM clock buffers loading the tree).
+branch of three buffers that starts three levels above the nearest leaf (run
+record Final: balancing the SRAM clock branches).
 ``clk_dq`` clocks about 120 flops and the prefetch macros' write clock in
 the south centre, from a trunk that runs down from the north edge. The target
 skew is under 40 ps at SS on each clock. The tree builder is bounded to 25 ps
 (run record Final: die size for the smaller RTL, and a bound on tree skew),
 and the registers' clock arrivals in the routed base revision spread over
-28.6 ps at SS.
+28.6 ps at SS (run final-07). With the macros' clock pins the spread at the
+tree stage is 57.7 ps, because the branch of the tail bank ``g_bank[4]``
+comes 17 ps after the latest register, so the aim of 40 ps is not met.
 
 
 Timing budget

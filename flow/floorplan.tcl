@@ -221,13 +221,14 @@ foreach bterm [$block getBTerms] {
 
 # M7 reservation
 # A third of the M7 tracks is kept for routes that cross the block: stripes
-# of 16 tracks every 48, over the whole die.
+# of 16 tracks every 48, as many as fit, centred across the die. With the
+# first stripe at track 16, the width left 6 tracks short of a third.
 set m7 [$tech findLayer M7]
-lassign [track_grid M7 x] origin step
-set stripes 0
-for {set track 16} {$origin + ($track + 16) * $step <= [um $die_width]} {incr track 48} {
-  set left [expr {$origin + $track * $step - $step / 2}]
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] origin tracks step
+set stripes [expr {($tracks - 16) / 48 + 1}]
+set first_track [expr {($tracks - 48 * ($stripes - 1) - 16) / 2}]
+for {set index 0} {$index < $stripes} {incr index} {
+  set left [expr {$origin + ($first_track + 48 * $index) * $step - $step / 2}]
   odb::dbObstruction_create $block $m7 $left 0 [expr {$left + 16 * $step}] [um $die_height]
-  incr stripes
 }
-puts "floorplan: $stripes M7 reservation stripes of 16 tracks every 48"
+puts "floorplan: $stripes M7 reservation stripes of 16 tracks every 48, from track $first_track of $tracks"

@@ -48,10 +48,55 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAM grid
-# The macros bring their supplies on M4, so M5 straps over each one join them
-# to the M6 straps of the core grid.
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_32x46 fakeregfile_128x64}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
+# Tail bank grids
+# The drop analysis takes each macro's current in at the middle of its M4
+# supply stripes, so the straps over a tail bank must carry about 9 mA up
+# within a few microns. Each bank gets dense M5 and M6 straps and a pair of
+# M7 straps in every free gap of the reservation above it, which the M8
+# mesh joins.
+set stripe_period_um [expr {$stripe_period / double($dbu)}]
+set gaps {}
+foreach left_stripe [lrange $edges 0 end-1] right_stripe [lrange $edges 1 end] {
+  lappend gaps [list [lindex $left_stripe 1] [lindex $right_stripe 0]]
+}
+# The banks of one column share their orientation and their place across the
+# reservation, so one grid for each orientation can put its M7 straps in the
+# gaps.
+set gap_offsets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
+  set box [$inst getBBox]
+  set first_gap ""
+  foreach gap $gaps {
+    lassign $gap gap_left gap_right
+    if {$gap_left >= [$box xMin] && $gap_right <= [$box xMax]} {
+      set first_gap [expr {($gap_left + $gap_right) / 2.0 / $dbu}]
+      break
+    }
+  }
+  if {$first_gap eq ""} { error "pdn: no free M7 gap over [$inst getName]" }
+  set offset [format %.3f [expr {$first_gap - ($m7_width + $m7_spacing) / 2.0 - [$box xMin] / double($dbu)}]]
+  dict lappend gap_offsets [$inst getOrient] $offset
+}
+dict for {orient offsets} $gap_offsets {
+  if {[llength [lsort -unique $offsets]] != 1} { error "pdn: tail banks in $orient sit differently across the reservation" }
+  set grid tail_banks_$orient
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells {fakeregfile_32x46} -orient $orient
+  add_pdn_stripe -grid $grid -layer M5 -width 0.216 -spacing 0.096 -pitch 1.08 -offset 0.3
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 1.536 -offset 0
+  add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing $m7_spacing -pitch $stripe_period_um -offset [lindex $offsets 0]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch {0.078 0.078}
+}
+if {[llength [concat {*}[dict values $gap_offsets]]] != 8} { error "pdn: expected 8 tail banks" }
+
+# Prefetch macro grid
+# The two macros face each other across a narrow channel, where straps of
+# their own on M6 leave the core grid a gap that it cannot repair, so dense
+# M5 straps alone join them to the core grid's M6.
+define_pdn_grid -name prefetch -voltage_domains CORE -macro -cells {fakeregfile_128x64}
+add_pdn_stripe -grid prefetch -layer M5 -width 0.216 -spacing 0.096 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid prefetch -layers {M4 M5}
+add_pdn_connect -grid prefetch -layers {M5 M6}

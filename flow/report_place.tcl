@@ -1,19 +1,11 @@
 # Rawlins-CW placed timing
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set libraries $platform/lib/NLDM
 set_thread_count 4
 
 # Read the slow corner and the placed design, timed at the core period in REPORT_PERIOD (ps)
-foreach vt {LVT RVT SLVT} {
-  foreach file [list asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib] {
-    read_liberty $libraries/$file
-  }
-}
-read_liberty $libraries/fakeregfile_32x46.lib
-read_liberty $libraries/fakeregfile_128x64.lib
+set library_corners slow
+source [file dirname [info script]]/libraries.tcl
 read_db $::env(FLOW_DB)
 set ::clk_core_period $::env(REPORT_PERIOD)
 read_sdc [file dirname [info script]]/../constraints/cell_writer_func.sdc

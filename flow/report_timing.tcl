@@ -1,7 +1,6 @@
 # Rawlins-CW stage timing at one corner
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set libraries $platform/lib/NLDM
 set corner $::env(REPORT_CORNER)
 set mode $::env(REPORT_MODE)
 set parasitics $::env(REPORT_PARASITICS)
@@ -10,19 +9,12 @@ set_thread_count 4
 # Read one corner alone, as sign-off does
 # With both corners in one session, derived figures such as generated views
 # and mean clock arrivals mix them.
-set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-  foreach file [list asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib] {
-    read_liberty $libraries/$file
-  }
-}
-read_liberty $libraries/fakeregfile_32x46.lib
-read_liberty $libraries/fakeregfile_128x64.lib
+set library_corners [list $corner]
+source [file dirname [info script]]/libraries.tcl
 read_db $::env(FLOW_DB)
 
-# Read the mode's constraints for a built tree
+# Read the mode's constraints for a built tree, at the core period in REPORT_PERIOD (ps) if given
+if {[info exists ::env(REPORT_PERIOD)]} { set ::clk_core_period $::env(REPORT_PERIOD) }
 set ::clock_tree_built 1
 source [file dirname [info script]]/../constraints/cell_writer_$mode.sdc
 set_propagated_clock [all_clocks]

@@ -1,26 +1,18 @@
 # Rawlins-CW hand-off views at one corner
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set libraries $platform/lib/NLDM
 set corner $::env(VIEW_CORNER)
 set directory $::env(VIEW_DIR)
 set_thread_count 4
 
 # Read this corner's libraries alone
 # With both corners loaded, the fast model would take the slow clock-to-output.
-set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-  foreach file [list asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib] {
-    read_liberty $libraries/$file
-  }
-}
-read_liberty $libraries/fakeregfile_32x46.lib
-read_liberty $libraries/fakeregfile_128x64.lib
+set library_corners [list $corner]
+source [file dirname [info script]]/libraries.tcl
 read_db $::env(FLOW_DB)
 
-# Read the functional constraints for the built tree
+# Read the functional constraints for the built tree, at the core period in VIEW_PERIOD (ps) if given
+if {[info exists ::env(VIEW_PERIOD)]} { set ::clk_core_period $::env(VIEW_PERIOD) }
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
