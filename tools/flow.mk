@@ -173,7 +173,7 @@ $(FLOW_BUILD)/routed.def: $(FLOW_STAMPS)/route
 # Final database, extraction, GDS, sign-off DEF, picture and timing at both corners and modes
 $(FLOW_STAMPS)/final: $(FLOW_BUILD)/routed.def FORCE
 	$(call flow_stamp,sha256sum $(FLOW_BUILD)/routed.def $(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc \
-	  $(addprefix $(CURDIR)/flow/,final_rc.tcl report_timing.tcl picture.tcl); \
+	  $(addprefix $(CURDIR)/flow/,final_rc.tcl report_timing.tcl libraries.tcl picture.tcl); \
 	  $(call flow_settings,Design); $(call flow_settings,Finish); $(LAYPNR) -version)
 
 $(FLOW_BUILD)/final.def: $(FLOW_STAMPS)/final
@@ -198,21 +198,26 @@ $(FLOW_BUILD)/final.def: $(FLOW_STAMPS)/final
 HANDOFF := $(CURDIR)/build/handoff/base
 HANDOFF_SDC := $(FLOW_BUILD)/views/cell_writer_func_undriven.sdc
 
+# Views of one revision: $(1) folder, $(2) layout folder, $(3) core period (ps), $(4) constraints to deliver
+define handoff_views
+$(1)/cell_writer.gds: $(2)/final.def $(FLOW_SDC) $(4) $(CURDIR)/flow/views.tcl $(CURDIR)/flow/libraries.tcl
+	@echo "flow: hand-off views in $(1)"
+	@mkdir -p $(1) $(dir $(HANDOFF_SDC))
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_SDC)
+	$$(foreach corner,slow fast,\
+	  FLOW_DB=$(2)/final.odb VIEW_CORNER=$$(corner) VIEW_SDC=$(HANDOFF_SDC) VIEW_PERIOD=$(3) VIEW_DIR=$(1) \
+	  $$(LAYPNR) -exit $(CURDIR)/flow/views.tcl > $(1)/views_$$(corner).log 2>&1 \
+	  || { tail -20 $(1)/views_$$(corner).log; exit 1; };)
+	cp $(2)/final.v $(1)/cell_writer.v
+	cp $(4) $(1)/
+	cp $(2)/final.gds $(1)/cell_writer.gds.new
+	mv $(1)/cell_writer.gds.new $(1)/cell_writer.gds
+	@ls -l $(1)
+endef
+
 handoff: $(HANDOFF)/cell_writer.gds
 
-$(HANDOFF)/cell_writer.gds: $(FLOW_BUILD)/final.def $(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc $(CURDIR)/flow/views.tcl
-	@echo "flow: hand-off views"
-	@mkdir -p $(HANDOFF) $(dir $(HANDOFF_SDC))
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_SDC)
-	$(foreach corner,slow fast,\
-	  FLOW_DB=$(FLOW_BUILD)/final.odb VIEW_CORNER=$(corner) VIEW_SDC=$(HANDOFF_SDC) VIEW_DIR=$(HANDOFF) \
-	  $(LAYPNR) -exit $(CURDIR)/flow/views.tcl > $(FLOW_LOGS)/views_$(corner).log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/views_$(corner).log; exit 1; };)
-	cp $(FLOW_BUILD)/final.v $(HANDOFF)/cell_writer.v
-	cp $(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc $(HANDOFF)/
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/cell_writer.gds.new
-	mv $(HANDOFF)/cell_writer.gds.new $(HANDOFF)/cell_writer.gds
-	@ls -l $(HANDOFF)
+$(eval $(call handoff_views,$(HANDOFF),$(FLOW_BUILD),1111,$(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc))
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_BUILD)/objects $(FLOW_STAMPS) $(FLOW_BUILD)/views $(HANDOFF)

@@ -1,0 +1,62 @@
+# Rawlins-CW timing ECO to 935 MHz
+
+ECO_BUILD := $(CURDIR)/build/eco
+ECO_RESULTS := $(ECO_BUILD)/results
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_SDC := $(CURDIR)/constraints/cell_writer_eco_func.sdc
+ECO_PERIOD := 1069.5
+ECO_THREADS ?= 8
+ECO_SETUP_MARGIN ?= 5
+# The base revision meets hold with margin at both corners, so the round
+# repairs hold only where its own changes leave an end below zero.
+ECO_HOLD_MARGIN ?= 0
+
+# The finish steps of the flow, on the ECO's own folders
+ECO_ORFS = $(FLOW_ORFS) WORK_HOME=$(ECO_BUILD) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_BUILD)/reports \
+  LOG_DIR=$(ECO_LOGS) OBJECTS_DIR=$(ECO_BUILD)/objects
+
+.PHONY: eco eco-handoff eco-clean
+
+eco: $(ECO_BUILD)/final.def
+
+# The round: repair on the routed base database, then route the changed nets
+$(FLOW_STAMPS)/eco: $(FLOW_BUILD)/routed.def FORCE
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/routed.def $(ECO_SDC) $(FLOW_SDC) $(CURDIR)/eco/timing_eco.tcl \
+	  $(CURDIR)/flow/libraries.tcl; echo '$(FLOW_DONT_USE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)'; $(LAYPNR) -version)
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco
+	@echo "eco: timing round at $(ECO_PERIOD) ps"
+	@rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_BUILD)/reports
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	ECO_START=$(FLOW_BUILD)/routed.odb ECO_OUTPUT=$(ECO_RESULTS) ECO_SDC=$(ECO_SDC) ECO_FLOW=$(CURDIR)/flow \
+	  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_THREADS=$(ECO_THREADS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(LAYPNR) -threads $(ECO_THREADS) -exit $(CURDIR)/eco/timing_eco.tcl \
+	  > $(ECO_LOGS)/eco.log 2>&1 || { tail -30 $(ECO_LOGS)/eco.log; exit 1; }
+	@grep -E '^eco:|^worst slack|^tns' $(ECO_LOGS)/eco.log
+
+# Final database, extraction, GDS, sign-off DEF, picture and timing at both corners and modes
+$(ECO_BUILD)/final.def: $(ECO_RESULTS)/5_route.odb $(CURDIR)/flow/report_timing.tcl $(CURDIR)/flow/picture.tcl
+	@echo "eco: final database and GDS"
+	$(ECO_ORFS) do-finish > $(ECO_LOGS)/final.log 2>&1 || { tail -30 $(ECO_LOGS)/final.log; exit 1; }
+	$(ECO_ORFS) do-gds > $(ECO_LOGS)/gds.log 2>&1 || { tail -30 $(ECO_LOGS)/gds.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_BUILD)/final.spef
+	$(foreach corner,slow fast,$(foreach mode,func shift,\
+	  REPORT_PERIOD=$(ECO_PERIOD) $(call flow_timing,$(ECO_BUILD)/final.odb,$(ECO_BUILD)/final.spef,$(corner),$(mode),$(ECO_BUILD)/timing_final_$(corner)_$(mode).txt);))
+	$(call flow_def,$(ECO_BUILD)/final.odb,$(ECO_BUILD)/final.def.tmp,$(ECO_LOGS)/final_def.log)
+	FLOW_DEF=$(ECO_BUILD)/final.def.tmp FLOW_IMAGE=$(ECO_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit $(CURDIR)/flow/picture.tcl > $(ECO_LOGS)/final_picture.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/final_picture.log; exit 1; }
+	mv $(ECO_BUILD)/final.def.tmp $(ECO_BUILD)/final.def
+
+# Hand-off views of the ECO revision
+ECO_HANDOFF := $(CURDIR)/build/handoff/eco
+
+eco-handoff: $(ECO_HANDOFF)/cell_writer.gds
+
+$(eval $(call handoff_views,$(ECO_HANDOFF),$(ECO_BUILD),$(ECO_PERIOD),$(ECO_SDC) $(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc))
+
+eco-clean:
+	rm -rf $(ECO_BUILD) $(FLOW_STAMPS)/eco
