@@ -7,12 +7,14 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 CONFIG := signoff/cell_writer.toml
+ECO_CONFIG := signoff/cell_writer_eco.toml
 SIGNOFF_CORES ?= 8
 
 # Synthesis and layout stages, and the equivalence proof
 include tools/flow.mk
 include tools/depth.mk
 include tools/checks.mk
+include tools/eco.mk
 
 .PHONY: help lint bench model early check-floorplan ci signoff-ci signoff handoff
 
@@ -22,7 +24,8 @@ help:
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make ci               what CI runs on every landing"
 	@echo "make signoff          every level to GDS, then the sign-off command"
-	@echo "make handoff          hand-off views of both revisions"
+	@echo "make eco              the timing ECO of the routed base to 935 MHz"
+	@echo "make handoff          hand-off views of the base revision (eco-handoff: of the ECO)"
 
 # Lint the RTL
 lint:
@@ -53,8 +56,14 @@ signoff-ci:
 ci: signoff-ci place equivalence early check-floorplan four-state scan-shift
 	@echo "ci: all steps passed"
 
-# Rebuild every stage to GDS, run the own checks on the final layout, then sign-off
-signoff: final handoff
+# Rebuild both revisions to GDS, run the own checks on each final layout, then sign-off
+# Both revisions are judged before the target fails, so one run reports both.
+signoff: final handoff eco eco-handoff
 	$(MAKE) checks CHECKS_DB=$(FLOW_BUILD)/final.odb CHECKS_DEF=$(FLOW_BUILD)/final.def \
 	  CHECKS_CHAINS=$(FLOW_BUILD)/scan_chains.tsv
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) checks CHECKS_BUILD=$(BUILD)/checks_eco CHECKS_DB=$(ECO_BUILD)/final.odb CHECKS_DEF=$(ECO_BUILD)/final.def \
+	  CHECKS_CHAINS=$(FLOW_BUILD)/scan_chains.tsv
+	base=0; eco=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || base=$$?; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || eco=$$?; \
+	exit $$(( base | eco ))
