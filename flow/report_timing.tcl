@@ -84,29 +84,9 @@ dict for {vt count} $counts {
 }
 
 # Group the failing endpoints by unit
-# A unit is the first level of an instance name; ports count as their interface.
-proc unit_of {pin} {
-  set name [get_full_name $pin]
-  if {[regexp {^([a-z]+)_} $name -> interface] && [llength [get_ports -quiet $name]]} { return "port $interface\_*" }
-  regsub {^\\} $name {} name
-  return [lindex [split $name "./"] 0]
-}
-foreach {kind paths} [list setup [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] \
-    hold $hold_paths] {
-  puts "\n== failing $kind endpoints by unit (start unit -> end unit): count, worst slack ps"
-  set groups {}
-  foreach path $paths {
-    set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
-    set slack [get_property $path slack]
-    if {![dict exists $groups $key]} { dict set groups $key [list 0 $slack] }
-    lassign [dict get $groups $key] count worst
-    dict set groups $key [list [incr count] [expr {min($worst, $slack)}]]
-  }
-  foreach {key value} [lsort -stride 2 -real -index {1 1} $groups] {
-    puts [format "%-60s %6d %8.1f" $key {*}$value]
-  }
-  puts "[llength $paths] failing $kind endpoints"
-}
+source [file dirname [info script]]/report_units.tcl
+report_units "setup endpoints" [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+report_units "hold endpoints" $hold_paths
 
 # Worst paths
 puts "\n== worst paths"
