@@ -35,21 +35,9 @@ $(ECO_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco
 	@grep -E '^eco:|^worst slack|^tns' $(ECO_LOGS)/eco.log
 
 # Final database, extraction, GDS, sign-off DEF, picture and timing at both corners and modes
-$(ECO_BUILD)/final.def: $(ECO_RESULTS)/5_route.odb $(CURDIR)/flow/report_timing.tcl $(CURDIR)/flow/picture.tcl
+$(ECO_BUILD)/final.def: $(ECO_RESULTS)/5_route.odb $(addprefix $(CURDIR)/flow/,report_timing.tcl report_units.tcl picture.tcl)
 	@echo "eco: final database and GDS"
-	$(ECO_ORFS) do-finish > $(ECO_LOGS)/final.log 2>&1 || { tail -30 $(ECO_LOGS)/final.log; exit 1; }
-	$(ECO_ORFS) do-gds > $(ECO_LOGS)/gds.log 2>&1 || { tail -30 $(ECO_LOGS)/gds.log; exit 1; }
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
-	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_BUILD)/final.spef
-	$(foreach corner,slow fast,$(foreach mode,func shift,\
-	  REPORT_PERIOD=$(ECO_PERIOD) $(call flow_timing,$(ECO_BUILD)/final.odb,$(ECO_BUILD)/final.spef,$(corner),$(mode),$(ECO_BUILD)/timing_final_$(corner)_$(mode).txt);))
-	$(call flow_def,$(ECO_BUILD)/final.odb,$(ECO_BUILD)/final.def.tmp,$(ECO_LOGS)/final_def.log)
-	FLOW_DEF=$(ECO_BUILD)/final.def.tmp FLOW_IMAGE=$(ECO_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit $(CURDIR)/flow/picture.tcl > $(ECO_LOGS)/final_picture.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/final_picture.log; exit 1; }
-	mv $(ECO_BUILD)/final.def.tmp $(ECO_BUILD)/final.def
+	$(call final_steps,$(ECO_ORFS),$(ECO_RESULTS),$(ECO_BUILD),$(ECO_LOGS),$(ECO_PERIOD))
 
 # Hand-off views of the ECO revision
 ECO_HANDOFF := $(CURDIR)/build/handoff/eco

@@ -173,24 +173,25 @@ $(FLOW_BUILD)/routed.def: $(FLOW_STAMPS)/route
 # Final database, extraction, GDS, sign-off DEF, picture and timing at both corners and modes
 $(FLOW_STAMPS)/final: $(FLOW_BUILD)/routed.def FORCE
 	$(call flow_stamp,sha256sum $(FLOW_BUILD)/routed.def $(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc \
-	  $(addprefix $(CURDIR)/flow/,final_rc.tcl report_timing.tcl libraries.tcl picture.tcl); \
+	  $(addprefix $(CURDIR)/flow/,final_rc.tcl report_timing.tcl report_units.tcl libraries.tcl picture.tcl); \
 	  $(call flow_settings,Design); $(call flow_settings,Finish); $(LAYPNR) -version)
+
+# The final steps of one revision: $(1) flow command, $(2) flow results, $(3) layout folder, $(4) logs, $(5) core period (ps)
+define final_steps
+$(1) do-finish > $(4)/final.log 2>&1 || { tail -30 $(4)/final.log; exit 1; }
+$(1) do-gds > $(4)/gds.log 2>&1 || { tail -30 $(4)/gds.log; exit 1; }
+$(foreach view,odb gds v spef,cp $(2)/6_final.$(view) $(3)/final.$(view);)
+$(foreach corner,slow fast,$(foreach mode,func shift,\
+  REPORT_PERIOD=$(5) $(call flow_timing,$(3)/final.odb,$(3)/final.spef,$(corner),$(mode),$(3)/timing_final_$(corner)_$(mode).txt);))
+$(call flow_def,$(3)/final.odb,$(3)/final.def.tmp,$(4)/final_def.log)
+FLOW_DEF=$(3)/final.def.tmp FLOW_IMAGE=$(3)/final.png QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -exit $(CURDIR)/flow/picture.tcl > $(4)/final_picture.log 2>&1 || { tail -20 $(4)/final_picture.log; exit 1; }
+mv $(3)/final.def.tmp $(3)/final.def
+endef
 
 $(FLOW_BUILD)/final.def: $(FLOW_STAMPS)/final
 	@echo "flow: final database and GDS"
-	$(FLOW_ORFS) do-finish > $(FLOW_LOGS)/final.log 2>&1 || { tail -30 $(FLOW_LOGS)/final.log; exit 1; }
-	$(FLOW_ORFS) do-gds > $(FLOW_LOGS)/gds.log 2>&1 || { tail -30 $(FLOW_LOGS)/gds.log; exit 1; }
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef
-	$(foreach corner,slow fast,$(foreach mode,func shift,\
-	  $(call flow_timing,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/final.spef,$(corner),$(mode),$(FLOW_BUILD)/timing_final_$(corner)_$(mode).txt);))
-	$(call flow_def,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/final.def.tmp,$(FLOW_LOGS)/final_def.log)
-	FLOW_DEF=$(FLOW_BUILD)/final.def.tmp FLOW_IMAGE=$(FLOW_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit $(CURDIR)/flow/picture.tcl > $(FLOW_LOGS)/final_picture.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/final_picture.log; exit 1; }
-	mv $(FLOW_BUILD)/final.def.tmp $(FLOW_BUILD)/final.def
+	$(call final_steps,$(FLOW_ORFS),$(FLOW_RESULTS),$(FLOW_BUILD),$(FLOW_LOGS),1111)
 
 # Hand-off views: abstract, timing model and parasitics at each corner, netlist, constraints and GDS
 # Each corner's model is written in a session of its own, from constraints
