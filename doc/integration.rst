@@ -139,7 +139,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of the base revision from the routed layout
-and places them in ``build/handoff/base/``. The ECO revision has no views yet.
+and places them in ``build/handoff/base/``. ``make eco-handoff`` builds those
+of the ECO revision in ``build/handoff/eco/``. The two sets have the same
+files, and the ECO's timing views are written at 1.0695 ns.
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +170,11 @@ and places them in ``build/handoff/base/``. The ECO revision has no views yet.
      - Parasitics for each corner, for flat timing at the top with the block's
        instance path
    * - SDC
-     - ``cell_writer_func.sdc``, ``cell_writer_shift.sdc``
-     - The block's constraints for the functional and shift modes
+     - ``cell_writer_func.sdc``, ``cell_writer_shift.sdc``, and for the ECO
+       revision ``cell_writer_eco_func.sdc``
+     - The block's constraints for the functional and shift modes. The ECO
+       revision's functional file sets the 1.0695 ns period and reads the base
+       file beside it.
 
 The timing views and the drop rest on the fake SRAM views, so their SRAM figures
 are estimates.

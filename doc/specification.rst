@@ -703,12 +703,12 @@ running adder, the window shift in AL and the bank queue enqueue. They are fixed
 in the RTL before closure.
 
 On placement estimates at SS the first full RTL had a worst setup slack of
-0 ps at 1.111 ns and -17.6 ps at 1.0695 ns. The routed base revision (run
-final-03, run record Final: hold at the input ports) has +24.2 ps of setup
-slack at SS after extraction in the flow's report, and +0.1 ps of hold slack
-at FF in the sign-off slack check. Run final-05, the full run that follows
-the record Final: SRAM clock buffers loading the tree, has +19.7 ps and
-+8.6 ps. Paths into and out of the macros in these figures are estimates.
+0 ps at 1.111 ns and -17.6 ps at 1.0695 ns. The routed base revision of run
+final-07 has +19.7 ps of setup slack at SS and +8.9 ps of hold slack at FF in
+the flow's report after extraction. Timed at 1.0695 ns it misses on 12
+endpoints by at most 20.6 ps, and the first ECO round brings it to +3.6 ps
+(run record ECO: first timing round to 935 MHz). Paths into and out of the
+macros in these figures are estimates.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -749,9 +749,9 @@ Size estimate
 -------------
 
 The writer is far above the plan's 50,000 cells. Synthesis at depth 1 gives
-79,169 cells, and the routed base revision holds about 98,400 (98,404 in run
-final-03, without fill or taps), because the layout adds the clock trees and
-the cells of setup and hold repair. The unit counts after synthesis come from
+79,169 cells, and the routed base revision holds about 100,600 (100,640 in
+run final-07, without fill or taps), because the layout adds the clock trees
+and the cells of setup and hold repair. The unit counts after synthesis come from
 the run record Bank queue depth study.
 
 .. list-table::
@@ -780,7 +780,7 @@ the run record Bank queue depth study.
 
 The three largest parts hold most of the growth. The chains of the routed base
 revision hold 18,058 flops, against about 14,000 planned. Of the routed cells
-27.0% are LVT, 70.1% RVT and 2.9% SLVT.
+of run final-07, 26.5% are LVT, 70.8% RVT and 2.7% SLVT.
 
 
 Revisions
@@ -792,7 +792,26 @@ tree of the base. Each ECO round is a script on the routed database that may
 resize, swap Vt within the cap, buffer and move cells locally, touching at most
 4% of the instances over all rounds. Each round is proved equivalent to the
 frozen netlist, signed off again, and recorded with its WNS, TNS and change
-count.
+count. ``make eco`` runs the round on the routed base database. The round
+holds every clock net and clock driver, repairs setup and then hold by sizing,
+threshold swaps and buffers, legalizes only the cells it changed and routes
+their nets again. It stops with an error if it touches more than 4% of the
+instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Round
+     - WNS at SS before (ps)
+     - WNS at SS after (ps)
+     - TNS after (ps)
+     - Changes
+   * - eco-01
+     - -20.6
+     - +3.6
+     - 0
+     - 118 cells resized, 338 buffers added, 0.43% of the instances
 
 
 Verification

@@ -12,4 +12,8 @@ final-04,2026-12-20,dd8a8f8cab15,final,1111,15.0,0,4.8,27,0,16677,99748,layout-o
 final-05,2026-12-20,dd8a8f8cab15,final,1111,19.7,0,8.6,26,0,16693,99870,SRAM clocks on two-buffer branches; register clock spread 29.5 ps slow and 21.8 ps fast; hold +16.8 ps slow; 6903 hold buffers
 final-06,2026-12-20,dd8a8f8cab15,final,1111,6.5,0,5.9,34,0,16670,99800,SRAM clocks on three-buffer branches from three levels above the leaf; clock pins 315.8-362.7 ps at SS with macros; register late spread 25.0 ps SS and 21.5 ps FF; 6866 hold buffers; sign-off slack, electrical and clocks passed (setup +13.3 ps SS, hold +7.8 ps FF, skew 24.7 ps)
 place-01,2026-12-19,21719e0f (RTL hash),place,1111,0.0,0,-7.1,62,,17548,108232,placement estimate; -17.6 ps WNS and -126.7 ps TNS at 1069.5 ps; depth 2
-signoff-01,2026-12-20,bcab52b,signoff,1111,,,,,0,,98404,whole sign-off on final-03: ir failed (VDD 6.34%, VSS 5.59%); slack, drc, lvs, equiv, rtl, gatesim, crossings passed
+signoff-01,2026-12-20,bcab52b,signoff,1111,,,,,0,,98404,whole sign-off on final-03 (97 min): ir failed (VDD 6.34%, VSS 5.59%); sdc failed on a stale 1.0695 ns target; record had no row; 26 checks passed and 5 had nothing to judge
+final-07,2026-12-20,6d257a0,final,1111,19.7,0,8.9,178,0,16733,100640,dense M5 M6 and M7 straps over the tail banks; 49 M7 reservation stripes (33.8%); clk_core spread with macros 57.7 ps at the tree stage; SLVT 2.7%
+eco-01,2026-12-20,533b46f,eco,1069.5,3.6,0,8.9,,0,,100978,timing round on final-07: 118 cells resized and 338 buffers added (0.43% of instances); 933 nets routed again; base at 1069.5 ps was -20.6 ps on 12 endpoints
+cts-04,2026-12-20,74e8c1a (trial copy),cts,1111,2.8,0,,,,,,trial not committed: SRAM branches that clocked their macro after the latest register lost their middle buffer; clk_core spread with macros 57.7 -> 41.2 ps at the tree stage; registers alone 40.5 ps by the same measure
+signoff-02,2026-12-20,6d257a0,signoff,1111,23.3,0,6.7,,0,15209,100640,whole sign-off on final-07 (90 min): 27 checks passed; ir met its limit (1.45% VDD 1.42% VSS) and failed only on two stale pending rows; record wrote its first rows

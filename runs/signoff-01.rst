@@ -42,17 +42,29 @@ The drop on the standard cells is at most 12 mV (1.7%), but every tail bank
 sees 40 to 44 mV at its supply pins, and the prefetch macros less. The
 macros bring VDD and VSS as horizontal M4 stripes, which the macro grid
 joins to the core grid by M5 straps every 2.16 um and the core grid's M6
-straps every 10.8 um, so each macro's 1.5 mW passes through a few M5 and M6
-vias. The fix to try next adds M6 straps over each macro and denser M5 straps,
-to be judged by ``--only power,ir`` before a whole run. The SRAM power is
-the specification's abstract figure, so these drops are estimates.
+straps every 10.8 um, so each macro's current passes through a few M5 and M6
+vias. The analysis's own script shows 6.48 mW in each tail bank and 6.22 mW
+in each prefetch macro: the specification's 1.5 mW is added to the power that
+the macro views give for the workload. The fix to try next adds M6 straps over
+each macro and denser M5 straps. The macro views are abstract, so these drops
+are estimates.
 
-Not judged in this record
--------------------------
+The rest of the run
+-------------------
 
-The checks ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals``
-and ``record`` were still running when this record was written. The same
-design.json gave clk_core a target of 1.0695 ns, which the base revision
-does not meet by design; the target is now 1.111 ns, and the 935 MHz target
-belongs to the ECO revision's own configuration. The early run of CI covers
-``sdc``, ``constrained`` and ``exceptions`` on the placed design.
+The run ended after 97 minutes with ``SIGNOFF FAIL``. Besides ``ir``, the
+checks that were still running when this record was first written gave::
+
+  PASS  clocks       (5,844 s)
+  PASS  constrained  (5,844 s)
+  PASS  exceptions   (5,841 s)
+  PASS  goals
+  FAIL  sdc          fail target/clk_core: 1.111 ns (at most 1.0695), the
+                     shortest period of any mode, against the design's target_ns
+  ERROR record       runs/signoff.csv has no row for cell_writer
+
+The run had started before ``design.json`` gave ``clk_core`` the base
+revision's own target of 1.111 ns, so ``sdc`` judged the base against the
+ECO's 1.0695 ns. The 935 MHz target now belongs to the ECO revision's own
+configuration. ``record`` needs a run with ``--record``, which run
+signoff-02 made.
