@@ -13,10 +13,14 @@ set library_corners [list $corner]
 source [file dirname [info script]]/libraries.tcl
 read_db $::env(FLOW_DB)
 
-# Read the mode's constraints for a built tree, at the core period in REPORT_PERIOD (ps) if given
+# Read the mode's constraints for a built tree
+# REPORT_FUNC_SDC names other functional constraints, such as the ECO
+# revision's, and REPORT_PERIOD another core period (ps).
 if {[info exists ::env(REPORT_PERIOD)]} { set ::clk_core_period $::env(REPORT_PERIOD) }
+set constraints [file dirname [info script]]/../constraints/cell_writer_$mode.sdc
+if {$mode eq "func" && [info exists ::env(REPORT_FUNC_SDC)]} { set constraints $::env(REPORT_FUNC_SDC) }
 set ::clock_tree_built 1
-source [file dirname [info script]]/../constraints/cell_writer_$mode.sdc
+source $constraints
 set_propagated_clock [all_clocks]
 
 # Annotate the wires
@@ -66,7 +70,7 @@ foreach clock {clk_core clk_dq} {
 }
 
 # Restore the derates
-source [file dirname [info script]]/../constraints/cell_writer_$mode.sdc
+source $constraints
 set_propagated_clock [all_clocks]
 
 # Count cells by threshold voltage

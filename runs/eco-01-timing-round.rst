@@ -49,3 +49,29 @@ utilization and the M7 reservation.
 
 Not checked here: sign-off of the ECO revision, which run signoff-eco-01
 judges.
+
+Second round at the base's uncertainty (eco-02)
+-----------------------------------------------
+
+Sign-off of eco-01 (run signoff-eco-01) failed only ``sdc``: the ECO's
+constraints derived 32.1 ps of setup uncertainty, 3% of 1069.5 ps, against
+the specification's limit of at least 33.3 ps for ``clk_core`` in both
+revisions. The ECO constraints now keep 33.3 ps, and the round ran again from
+the same base database. Its session saw 34 failing endpoints. Setup repair
+resized 41 cells (11 larger, 2 smaller, 28 to another threshold), and hold
+repair again inserted 338 buffers.
+
+=============================================== =========== ===========
+Figure (flow reports, one corner a session)     eco-01      eco-02
+=============================================== =========== ===========
+setup uncertainty of clk_core (ps)              32.1        33.3
+setup worst slack at SS (ps)                    +3.6        +4.8
+setup TNS at SS (ps)                            0           0
+hold worst slack at FF (ps)                     +8.9        +8.9
+cells added, resized, removed                   338, 118, 0 338, 127, 0
+share of the 105,620 instances touched          0.43%       0.44%
+nets routed again                               933         959
+=============================================== =========== ===========
+
+The flow's report of eco-01 was read with the base constraints at the ECO
+period; that of eco-02 reads the ECO's own constraints, as sign-off does.

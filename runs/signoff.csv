@@ -15,3 +15,19 @@ cell_writer,setup_slack_ns,0.023261
 cell_writer,synth_cells,79169
 cell_writer,timed_endpoints,95836
 cell_writer,wire_length_um,978285
+cell_writer_eco,bench_cells_per_cycle,7.419
+cell_writer_eco,bench_cells_per_cycle_banks8,8
+cell_writer_eco,bench_lane_to_write_cycles,8
+cell_writer_eco,cell_area_um2,15235.8
+cell_writer_eco,core_area_um2,32265.4
+cell_writer_eco,die_area_um2,33062.3
+cell_writer_eco,excepted_endpoints,18350
+cell_writer_eco,exceptions,13
+cell_writer_eco,hold_slack_ns,0.008626
+cell_writer_eco,max_delays_ns,5.9
+cell_writer_eco,period_ns,1.0695
+cell_writer_eco,power_mw,101.261
+cell_writer_eco,setup_slack_ns,0.003749
+cell_writer_eco,synth_cells,79169
+cell_writer_eco,timed_endpoints,95836
+cell_writer_eco,wire_length_um,978580
