@@ -35,9 +35,9 @@ $(ECO_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco
 	@grep -E '^eco:|^worst slack|^tns' $(ECO_LOGS)/eco.log
 
 # Final database, extraction, GDS, sign-off DEF, picture and timing at both corners and modes
-$(ECO_BUILD)/final.def: $(ECO_RESULTS)/5_route.odb $(addprefix $(CURDIR)/flow/,report_timing.tcl report_units.tcl picture.tcl)
+$(ECO_BUILD)/final.def: $(ECO_RESULTS)/5_route.odb $(ECO_SDC) $(addprefix $(CURDIR)/flow/,report_timing.tcl report_units.tcl picture.tcl)
 	@echo "eco: final database and GDS"
-	$(call final_steps,$(ECO_ORFS),$(ECO_RESULTS),$(ECO_BUILD),$(ECO_LOGS),$(ECO_PERIOD))
+	$(call final_steps,$(ECO_ORFS),$(ECO_RESULTS),$(ECO_BUILD),$(ECO_LOGS),$(ECO_SDC))
 
 # Hand-off views of the ECO revision
 ECO_HANDOFF := $(CURDIR)/build/handoff/eco

@@ -176,13 +176,13 @@ $(FLOW_STAMPS)/final: $(FLOW_BUILD)/routed.def FORCE
 	  $(addprefix $(CURDIR)/flow/,final_rc.tcl report_timing.tcl report_units.tcl libraries.tcl picture.tcl); \
 	  $(call flow_settings,Design); $(call flow_settings,Finish); $(LAYPNR) -version)
 
-# The final steps of one revision: $(1) flow command, $(2) flow results, $(3) layout folder, $(4) logs, $(5) core period (ps)
+# The final steps of one revision: $(1) flow command, $(2) flow results, $(3) layout folder, $(4) logs, $(5) functional constraints
 define final_steps
 $(1) do-finish > $(4)/final.log 2>&1 || { tail -30 $(4)/final.log; exit 1; }
 $(1) do-gds > $(4)/gds.log 2>&1 || { tail -30 $(4)/gds.log; exit 1; }
 $(foreach view,odb gds v spef,cp $(2)/6_final.$(view) $(3)/final.$(view);)
 $(foreach corner,slow fast,$(foreach mode,func shift,\
-  REPORT_PERIOD=$(5) $(call flow_timing,$(3)/final.odb,$(3)/final.spef,$(corner),$(mode),$(3)/timing_final_$(corner)_$(mode).txt);))
+  REPORT_FUNC_SDC=$(5) $(call flow_timing,$(3)/final.odb,$(3)/final.spef,$(corner),$(mode),$(3)/timing_final_$(corner)_$(mode).txt);))
 $(call flow_def,$(3)/final.odb,$(3)/final.def.tmp,$(4)/final_def.log)
 FLOW_DEF=$(3)/final.def.tmp FLOW_IMAGE=$(3)/final.png QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -exit $(CURDIR)/flow/picture.tcl > $(4)/final_picture.log 2>&1 || { tail -20 $(4)/final_picture.log; exit 1; }
@@ -191,7 +191,7 @@ endef
 
 $(FLOW_BUILD)/final.def: $(FLOW_STAMPS)/final
 	@echo "flow: final database and GDS"
-	$(call final_steps,$(FLOW_ORFS),$(FLOW_RESULTS),$(FLOW_BUILD),$(FLOW_LOGS),1111)
+	$(call final_steps,$(FLOW_ORFS),$(FLOW_RESULTS),$(FLOW_BUILD),$(FLOW_LOGS),$(FLOW_SDC))
 
 # Hand-off views: abstract, timing model and parasitics at each corner, netlist, constraints and GDS
 # Each corner's model is written in a session of its own, from constraints
