@@ -17,4 +17,6 @@ final-07,2026-12-20,6d257a0,final,1111,19.7,0,8.9,178,0,16733,100640,dense M5 M6
 eco-01,2026-12-20,533b46f,eco,1069.5,3.6,0,8.9,,0,,100978,timing round on final-07: 118 cells resized and 338 buffers added (0.43% of instances); 933 nets routed again; base at 1069.5 ps was -20.6 ps on 12 endpoints
 cts-04,2026-12-20,74e8c1a (trial copy),cts,1111,2.8,0,,,,,,trial not committed: SRAM branches that clocked their macro after the latest register lost their middle buffer; clk_core spread with macros 57.7 -> 41.2 ps at the tree stage; registers alone 40.5 ps by the same measure
 signoff-02,2026-12-20,6d257a0,signoff,1111,23.3,0,6.7,,0,15209,100640,whole sign-off on final-07 (90 min): 27 checks passed; ir met its limit (1.45% VDD 1.42% VSS) and failed only on two stale pending rows; record wrote its first rows
-eco-02,2026-12-20,ef8ab43,eco,1069.5,4.8,0,8.9,,0,,100987,round again with the base's 33.3 ps setup uncertainty: 127 cells resized and 338 buffers added (0.44%); 959 nets routed again
+eco-02,2026-12-20,b288201,eco,1069.5,4.8,0,8.9,,0,,100978,round again with the base's 33.3 ps setup uncertainty: 127 cells resized and 338 buffers added (0.44%); 959 nets routed again
+signoff-eco-01,2026-12-20,533b46f,signoff,1069.5,3.7,0,8.6,,0,15236,100978,whole sign-off of eco-01 (87 min): 28 checks passed; sdc failed on 32.1 ps of setup uncertainty against the limit's 33.3 ps; frozen passed with 0 changes to ports, logic, clock tree, pins and outline
+signoff-03,2026-12-20,6d257a0,signoff,1111,23.3,0,6.7,,0,15209,100640,whole sign-off on final-07 again (95 min): SIGNOFF PASS, 29 checks passed, 5 not applicable; record matched signoff-02
