@@ -92,9 +92,12 @@ broken variant named there fails as it should.
        40 ps of skew and about 780 ps on clock-gate enables. Macro inputs come
        from flops.
      - Timing at SS. Placed, the first full RTL had 0 ps at 1.111 ns and
-       -17.6 ps at 1.0695 ns. Routed, run final-03 (run record Final: hold at the input ports) has
-       +24.2 ps at 1.111 ns.
-     - passed at 1.111 ns, open at 1.0695 ns until the ECO
+       -17.6 ps at 1.0695 ns. Routed, run final-07 had -20.6 ps at 1.0695 ns
+       on 12 endpoints, and the ECO mended it by sizing, Vt swaps and buffers
+       alone (run record ECO: first timing round to 935 MHz). Sign-off slack
+       passed at 1.111 ns (run record Sign-off: base revision passes) and at
+       1.0695 ns (run record Sign-off: ECO revision passes at 935 MHz).
+     - passed
    * - DR-7
      - Lane FIFOs of four entries with a four-cycle credit round trip and a
        registered return give four cells in five cycles a lane, 6.2 to 6.4

@@ -11,8 +11,9 @@ with its long edges west and east. These notes give what you need to place it
 in a chip. The ports and their rules are in the interface specification, and
 the floorplan in the specification, section Floorplan.
 
-The hand-off views of the base revision have been built, but neither revision
-is signed off yet, and the ECO revision has not been run.
+The hand-off views of both revisions are built by the Makefile, and each
+revision has passed a whole run of the sign-off command on its layout. The
+figures at the SRAMs rest on their abstract views and are estimates.
 
 
 Ports by edge

@@ -15,12 +15,14 @@ the ports are given in the interface specification. This document describes
 how the writer is built and placed.
 
 The RTL is frozen at commit ``bcab52b`` with ``BANK_QUEUE_DEPTH`` = 1. The
-eleven testbench runs pass on it, and both protocol models pass (the models
+twelve testbench runs pass on it, and both protocol models pass (the models
 document, section Running the models). Synthesis gives 79,169 cells at depth 1
-(run record Bank queue depth study). The base revision has been placed and
-routed on the fixed die, and its latest runs are described in the run records
-Final: hold at the input ports and Final: SRAM clock buffers loading the tree.
-The ECO revision has not been run, and neither revision is signed off.
+(run record Bank queue depth study). The base revision is placed and routed on
+the fixed die (run record Final: supply grid over the tail banks and a full M7
+reservation) and passes the sign-off command (run record Sign-off: base
+revision passes). The ECO revision is described in the run record ECO: first
+timing round to 935 MHz. The clock skew aim of 40 ps with the SRAM clocks is
+not met (section Clock trees).
 Figures called planned come from the plan and were not measured, and figures
 marked *estimate* rest on the fake SRAM views.
 
@@ -706,7 +708,7 @@ On placement estimates at SS the first full RTL had a worst setup slack of
 0 ps at 1.111 ns and -17.6 ps at 1.0695 ns. The routed base revision of run
 final-07 has +19.7 ps of setup slack at SS and +8.9 ps of hold slack at FF in
 the flow's report after extraction. Timed at 1.0695 ns it misses on 12
-endpoints by at most 20.6 ps, and the first ECO round brings it to +3.6 ps
+endpoints by at most 20.6 ps, and the ECO round brings it to +4.8 ps
 (run record ECO: first timing round to 935 MHz). Paths into and out of the
 macros in these figures are estimates.
 
@@ -796,7 +798,7 @@ count. ``make eco`` runs the round on the routed base database. The round
 holds every clock net and clock driver, repairs setup and then hold by sizing,
 threshold swaps and buffers, legalizes only the cells it changed and routes
 their nets again. It stops with an error if it touches more than 4% of the
-instances.
+instances. The table gives the flow's own reports at SS after extraction.
 
 .. list-table::
    :header-rows: 1
@@ -812,6 +814,12 @@ instances.
      - +3.6
      - 0
      - 118 cells resized, 338 buffers added, 0.43% of the instances
+   * - eco-02
+     - -20.6
+     - +4.8
+     - 0
+     - 127 cells resized, 338 buffers added, 0.44% of the instances, with
+       33.3 ps of setup uncertainty (eco-01 had 32.1 ps)
 
 
 Verification

@@ -20,3 +20,4 @@ signoff-02,2026-12-20,6d257a0,signoff,1111,23.3,0,6.7,,0,15209,100640,whole sign
 eco-02,2026-12-20,b288201,eco,1069.5,4.8,0,8.9,,0,,100978,round again with the base's 33.3 ps setup uncertainty: 127 cells resized and 338 buffers added (0.44%); 959 nets routed again
 signoff-eco-01,2026-12-20,533b46f,signoff,1069.5,3.7,0,8.6,,0,15236,100978,whole sign-off of eco-01 (87 min): 28 checks passed; sdc failed on 32.1 ps of setup uncertainty against the limit's 33.3 ps; frozen passed with 0 changes to ports, logic, clock tree, pins and outline
 signoff-03,2026-12-20,6d257a0,signoff,1111,23.3,0,6.7,,0,15209,100640,whole sign-off on final-07 again (95 min): SIGNOFF PASS, 29 checks passed, 5 not applicable; record matched signoff-02
+signoff-eco-02,2026-12-20,b288201,signoff,1069.5,0.95,0,8.6,,0,15236,100978,whole sign-off of eco-02 (89 min): SIGNOFF PASS, 29 checks passed, 5 not applicable; frozen 0 changes; 0.44% of instances touched

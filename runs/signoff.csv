@@ -27,7 +27,7 @@ cell_writer_eco,hold_slack_ns,0.008626
 cell_writer_eco,max_delays_ns,5.9
 cell_writer_eco,period_ns,1.0695
 cell_writer_eco,power_mw,101.261
-cell_writer_eco,setup_slack_ns,0.003749
+cell_writer_eco,setup_slack_ns,0.000951
 cell_writer_eco,synth_cells,79169
 cell_writer_eco,timed_endpoints,95836
-cell_writer_eco,wire_length_um,978580
+cell_writer_eco,wire_length_um,978609
