@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; this is a ceiling at twice that
+# The requirements estimate about 50,000 cells; this setting is twice that
 cells = 100000
 
 [limits]
@@ -66,3 +66,9 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_cells_per_cycle"
 min = 7.0
+
+# Outline fixed at RTL freeze: 46% starting utilization at about 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 33000
+max = 33100
