@@ -12,6 +12,11 @@ export SDC_FILE = $(REPOSITORY)/constraints/cell_writer_func.sdc
 export FLOW_TEST_PINS_FREE = 1
 # LVT comes first, so that registers, clock buffers and hold buffers are LVT.
 export ASAP7_USE_VT = LVT RVT SLVT
+# Bar the platform's list, the flops without a scan twin (DFFHQx4, DFFLQx4),
+# the set-clear flop and every register flavour but LVT. The platform sets
+# this list after the design's settings, so override keeps this one.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
 # Synthesis and the single-corner steps time the slow corner (the flow's default is the fast one).
 export CORNER = WC
 export CORNERS = slow fast
@@ -50,6 +55,10 @@ export PRE_CTS_TCL = $(REPOSITORY)/flow/cts.tcl
 export POST_CTS_TCL = $(REPOSITORY)/flow/cts_repair.tcl
 # Timing is repaired in the hook, after the constraints are read again for the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder spends skew on data paths unless -max_skew bounds it. At
+# 25 ps, which includes its own reserve for routing, its skew at clk_core
+# fell from 27 to 15 ps for 30 ps more insertion delay.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 # The flow drops SDC_FILE before this stage, so the hook reads the constraints from here.
 export FLOW_CONSTRAINTS = $(SDC_FILE)
 # Pad hold by 10 ps at each corner, for the gap between estimated and extracted wires.
