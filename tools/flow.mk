@@ -15,27 +15,25 @@ GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= openroad
 
-# The platform's own list is repeated here, because the platform sets
-# DONT_USE_CELLS after the design's settings and only make's command line
-# wins. DFFHQx4 and DFFLQx4 have no scan twin, and registers stay LVT.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* \
-  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
+# Read one setting of flow/config.mk, as the flow's own Makefile sees it
+flow_setting = $(shell env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -s -f $(FLOW_CONFIG) \
+  --eval 'flow-setting: ; @echo $$($(1))' flow-setting)
+FLOW_DONT_USE := $(call flow_setting,DONT_USE_CELLS)
+FLOW_CTS_ARGS := $(call flow_setting,CTS_ARGS)
+ifeq ($(strip $(FLOW_DONT_USE)),)
+$(error flow/config.mk sets no DONT_USE_CELLS)
+endif
 
 # The flow's own synthesis is held off by naming its results as up to date.
 FLOW_ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
   LOG_DIR=$(FLOW_LOGS) OBJECTS_DIR=$(FLOW_BUILD)/objects \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(FLOW_BUILD)/synth.v \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(FLOW_CORES) \
+  NUM_CORES=$(FLOW_CORES) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Global and detailed routing get more threads than the other stages.
 FLOW_ORFS_ROUTE = $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES)
-
-# The tree builder spends skew on data paths unless -max_skew bounds it. At
-# 25 ps, which includes its own reserve for routing, its skew at clk_core
-# fell from 27 to 15 ps for 30 ps more insertion delay.
-FLOW_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 25
 
 # Lines of flow/config.mk under one heading
 FLOW_MARK := \#
@@ -74,12 +72,12 @@ final: $(FLOW_BUILD)/final.def
 
 # Synthesis
 $(FLOW_STAMPS)/synth: FORCE
-	$(call flow_stamp,sha256sum $(FLOW_RTL) $(CURDIR)/tools/synth.tcl $(FLOW_SDC); $(GATESYN) --version)
+	$(call flow_stamp,sha256sum $(FLOW_RTL) $(CURDIR)/tools/synth.tcl $(FLOW_SDC); echo '$(FLOW_DONT_USE)'; $(GATESYN) --version)
 
 $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth
 	@mkdir -p $(FLOW_LOGS) $(FLOW_RESULTS)
 	@echo "flow: synthesis of $(words $(FLOW_RTL)) RTL files"
-	cd $(FLOW_BUILD) && FLOW_TEST_PINS_FREE=1 $(GATESYN) $(CURDIR)/tools/synth.tcl $(FLOW_BUILD)/synth.v.new $(FLOW_SDC) \
+	cd $(FLOW_BUILD) && FLOW_TEST_PINS_FREE=1 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(GATESYN) $(CURDIR)/tools/synth.tcl $(FLOW_BUILD)/synth.v.new $(FLOW_SDC) \
 	  $(FLOW_RTL) > $(FLOW_LOGS)/synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|^threshold' $(FLOW_LOGS)/synth.log
 	cp $(FLOW_BUILD)/synth.v.new $(FLOW_RESULTS)/1_2_yosys.v
@@ -134,7 +132,7 @@ $(FLOW_STAMPS)/cts: $(FLOW_BUILD)/placed.def FORCE
 
 $(FLOW_BUILD)/cts.def: $(FLOW_STAMPS)/cts
 	@echo "flow: clock tree"
-	$(FLOW_ORFS) CTS_ARGS='$(FLOW_CTS_ARGS)' do-cts > $(FLOW_LOGS)/cts.log 2>&1 || { tail -30 $(FLOW_LOGS)/cts.log; exit 1; }
+	$(FLOW_ORFS) do-cts > $(FLOW_LOGS)/cts.log 2>&1 || { tail -30 $(FLOW_LOGS)/cts.log; exit 1; }
 	@grep -E 'CTS-0901|scan reorder: [0-9]+ registers|Inserted [0-9]+ hold buffers' $(FLOW_LOGS)/4_1_cts.log
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
 	cp $(FLOW_REPORTS)/scan_chains_cts.tsv $(FLOW_BUILD)/scan_chains.tsv

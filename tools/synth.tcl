@@ -20,12 +20,8 @@ foreach vt {LVT RVT SLVT} {
 read_liberty [list $libraries/fakeregfile_32x46.lib $libraries/fakeregfile_128x64.lib]
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 
-# Bar cells
-# The platform's list keeps the fractional drives and the scan and gating cells
-# out. DFFHQx4 and DFFLQx4 have no scan twin, and no register here has an
-# asynchronous set or clear. Registers are LVT only.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
-  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL}
+# Bar the layout's list of cells
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Keep every register of the RTL
 # The sign-off check of the RTL pairs registers by name and polarity, so none
