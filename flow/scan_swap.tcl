@@ -1,40 +1,10 @@
 # Rawlins-CW scan flop swap
 
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] scan_common.tcl]
 set reset_ports {rst_core_n rst_dq_n}
-
-# Return the net on a pin of an instance, or NULL
-proc pin_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { return NULL }
-  return [$iterm getNet]
-}
-
-# Return the instance pin that drives a net, or NULL
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
-  }
-  return NULL
-}
-
-# Return the clock port that reaches a register, through buffers, inverters and clock gates
-proc clock_root {inst} {
-  set net [pin_net $inst CLK]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} { return "" }
-    set cell [$driver getInst]
-    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
-    set net [pin_net $cell $input]
-  }
-  return ""
-}
 
 # Return the ports and registers that drive a net through buffers and inverters only
 proc plain_sources {net} {
-  set found {}
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
     set driver [net_driver $net]
