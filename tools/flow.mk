@@ -87,7 +87,7 @@ $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth
 
 # Floorplan: outline, pins, macros, scan swap, taps and power grid
 $(FLOW_STAMPS)/floorplan: $(FLOW_BUILD)/synth.v FORCE
-	$(call flow_stamp,sha256sum $(FLOW_BUILD)/synth.v $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,floorplan.tcl scan_swap.tcl pdn.tcl); \
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/synth.v $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,floorplan.tcl scan_swap.tcl scan_common.tcl pdn.tcl); \
 	  $(call flow_settings,Design); $(call flow_settings,Floorplan); echo '$(FLOW_DONT_USE)'; $(LAYPNR) -version)
 
 $(FLOW_BUILD)/floorplan.def: $(FLOW_STAMPS)/floorplan
@@ -100,7 +100,7 @@ $(FLOW_BUILD)/floorplan.def: $(FLOW_STAMPS)/floorplan
 
 # Placement: global placement, scan stitching, repair and detailed placement
 $(FLOW_STAMPS)/place: $(FLOW_BUILD)/floorplan.def FORCE
-	$(call flow_stamp,sha256sum $(FLOW_BUILD)/floorplan.def $(FLOW_SDC) $(CURDIR)/flow/scan_stitch.tcl; \
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/floorplan.def $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,scan_stitch.tcl scan_common.tcl); \
 	  $(call flow_settings,Design); $(call flow_settings,Placement); echo '$(FLOW_DONT_USE)'; $(LAYPNR) -version)
 
 $(FLOW_BUILD)/placed.def: $(FLOW_STAMPS)/place
@@ -127,7 +127,7 @@ place-report: $(FLOW_BUILD)/placed.def
 
 # Clock tree: the trees, SRAM clocks, scan order by clock leaf, repair at both corners
 $(FLOW_STAMPS)/cts: $(FLOW_BUILD)/placed.def FORCE
-	$(call flow_stamp,sha256sum $(FLOW_BUILD)/placed.def $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,cts.tcl cts_repair.tcl scan_reorder.tcl); \
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/placed.def $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,cts.tcl cts_repair.tcl scan_reorder.tcl scan_common.tcl); \
 	  $(call flow_settings,Design); $(call flow_settings,Clock tree); echo '$(FLOW_DONT_USE) $(FLOW_CTS_ARGS)'; $(LAYPNR) -version)
 
 $(FLOW_BUILD)/cts.def: $(FLOW_STAMPS)/cts
