@@ -51,9 +51,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Tail bank grids
 # The drop analysis takes each macro's current in at the middle of its M4
 # supply stripes, so the straps over a tail bank must carry about 9 mA up
-# within a few microns. Each bank gets dense M5 and M6 straps and a pair of
-# M7 straps in every free gap of the reservation above it, which the M8
-# mesh joins.
+# within a few microns. Each bank gets dense M5 straps, M6 straps every
+# 3.072 um and a pair of M7 straps in every free gap of the reservation
+# above it, which the M8 mesh joins. M6 pairs at twice that density took
+# 44% of the M6 tracks over the banks, where routes cross them, and left
+# 178 gcell edges over capacity for no gain in drop.
 set stripe_period_um [expr {$stripe_period / double($dbu)}]
 set gaps {}
 foreach left_stripe [lrange $edges 0 end-1] right_stripe [lrange $edges 1 end] {
@@ -83,7 +85,7 @@ dict for {orient offsets} $gap_offsets {
   set grid tail_banks_$orient
   define_pdn_grid -name $grid -voltage_domains CORE -macro -cells {fakeregfile_32x46} -orient $orient
   add_pdn_stripe -grid $grid -layer M5 -width 0.216 -spacing 0.096 -pitch 1.08 -offset 0.3
-  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 1.536 -offset 0
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 3.072 -offset 0
   add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing $m7_spacing -pitch $stripe_period_um -offset [lindex $offsets 0]
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
