@@ -414,6 +414,18 @@ and the handshake. A one-cycle pulse of ``clk_core`` (1.07 ns) could fall betwee
 two edges of ``clk_dq`` (1.25 ns), which is why the width is set in cycles of
 both clocks.
 
+Clock skew is the spread of the rising clock arrival over every register clock
+pin and every SRAM clock pin of one clock, on the final database with its
+extracted parasitics, at one corner, with the on-chip-variation derates off.
+The early (minimum) and the late (maximum) arrivals are each spread out in
+this way, and the larger of the two spreads is the skew. An early arrival is
+never compared with a late one, because even without derates every pin's
+early arrival lies about 20 ps before its late one, so such a figure would
+count the tree's common path twice. Insertion delay is the latest late
+arrival. Clock gates and the tree's own cells are not sinks. The target is
+under 40 ps at SS on each clock. The figures at FF are reported and have no
+limit.
+
 Each crossing is bounded at 0.9 ns by ``set_max_delay -ignore_clock_latency``,
 with ``set_false_path -hold``, in both revisions. The bound lies below the faster
 core period of 1.0695 ns, so a Gray pointer's bits arrive within one period of
@@ -832,9 +844,73 @@ as the RTL, not before it. Both pass (8,157,662 and 418,245 states), and each
 of the seven broken variants fails.
 
 The self-checking testbench is written from the interface specification and
-compares the ports against a reference model. Its eleven runs pass on commit
-``bcab52b`` in about 8 s together, with 7.409 cells a cycle in workload, 8.000
+compares the ports against a reference model. Its twelve runs pass on commit
+``bcab52b`` in about 9 s together, with 7.409 cells a cycle in workload, 8.000
 in banks8 and at most 8 cycles from lane to bank write. The runs and the faults
 that each one covers are listed in the design review. The sign-off source
 checks (lock, design, bench, coverage and mutants) pass, and mutant testing
 leaves 5 survivors within its bars.
+
+Block recycling
+~~~~~~~~~~~~~~~
+
+In most runs the testbench supplies every pointer value once. The runs
+reset_core, reset_dq and mixed are given ``+recycle``, and in them a model of
+the dequeue side supplies the blocks instead, from a pool of 1,024 blocks that
+includes 0 and 65535. The model keeps the dequeue-side rules of the interface
+specification:
+
+* It reads a cell only after its bank write, in the order that the link
+  records give for the cell's queue. It reads one cell a queue in turn and at
+  most 6 cells a ``clk_dq`` cycle (``+drain_rate``).
+* It frees a block once its four cells have been read and a link record has
+  named its successor, so a queue's last block is kept even after it has been
+  read empty.
+* It returns freed blocks in the order in which they were freed, four to a
+  refill word, whenever the run's refill mode asks for a word.
+* A core reset frees every block of the pool, except those of a word that is
+  still offered on ``fr_ptr``.
+
+Burst traffic brings more than 6 cells a ``clk_dq`` cycle, so the pool runs
+empty in reset_dq and mixed, and a freed block is then taken again soon after
+it is offered.
+
+The checks are those of the other runs. A link record may name only a block
+that has come on ``fr_ptr`` since a queue last took it, every cell must be
+written to its slot in queue order, and no cell may be lost. The dequeue side
+also compares each cell that it reads with the reference model. At the end of
+the run every cell must have been read, each queue must keep its tail block
+alone, and the blocks that the writer holds must agree with the reference
+model's count. In reset_core and reset_dq the first edge of ``arr_ready``
+after each core reset, and the first edge of ``fr_ready`` after each reset,
+must carry a transfer. The runs on commit ``bcab52b`` give these figures, and
+each run prints its lowest count of uses as ``FIGURE block_uses_min``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 22 16 14
+
+   * - Run
+     - Resets
+     - Blocks taken
+     - Uses of a block (lowest, mean, highest)
+     - Fewest free blocks
+     - Run time
+   * - reset_core
+     - 5 core
+     - 9,768
+     - 6, 9.5, 12
+     - 232
+     - 0.7 s
+   * - reset_dq
+     - 5 refill
+     - 8,079
+     - 4, 7.9, 12
+     - 0
+     - 0.7 s
+   * - mixed
+     - 1 core, 1 refill
+     - 11,223
+     - 6, 11.0, 13
+     - 0
+     - 0.9 s

@@ -262,77 +262,65 @@ def check_m7(layout, directions):
                   % math.ceil(count * M7_SHARE_MIN))
 
 
-# Clock report
+# Clock tree reports
 
-def read_clock_latency(path, section, time_unit):
-    """Earliest and latest rising arrival at the register and macro clock pins of each clock, in ps"""
-    scale = {"ps": 1.0, "ns": 1000.0}
-    unit = None
-    latencies = {}
-    pins = {}
-    inside = section is None
-    seen = False
-    clock = None
-    rising = False
-    number = r"(-?\d+(?:\.\d+)?)"
+def read_clock_tree(path):
+    """Corner and the early and late rising arrival (ps) at each sink of each clock"""
+    corner = None
+    finished = False
+    sinks = {}
     with open(path) as text:
         for line in text:
-            stripped = line.strip()
-            units = re.match(r"time\s+1(ps|ns)$", stripped)
-            if units:
-                unit = units.group(1)
+            header = re.match(r"clock tree: (\w+) corner, (.+), derates off$", line.strip())
+            if header:
+                corner = header.group(1)
                 continue
-            if section is not None and stripped.startswith("== "):
-                inside = stripped == "== " + section
-                seen |= inside
-                clock = None
+            if line.startswith("clock tree: done"):
+                finished = True
                 continue
-            if not inside:
+            if not line.startswith("sink "):
                 continue
-            match = re.match(r"Clock\s+(\S+)$", stripped)
-            if match:
-                clock, rising = match.group(1), False
-                continue
-            if re.match(r"\w+ -> \w+$", stripped):
-                rising = stripped == "rise -> rise"
-                continue
-            if not (clock and rising):
-                continue
-            match = re.match(number + r"\s+network latency\s+(\S+)$", stripped)
-            if match:
-                pins.setdefault(clock, []).append(match.group(2))
-            match = re.match(number + r"\s+" + number + r"\s+latency$", stripped)
-            if match:
-                latencies[clock] = (float(match.group(1)), float(match.group(2)))
-    if section is not None and not seen:
-        raise Miss("%s has no section '== %s'" % (path, section))
-    if unit is None:
-        unit = time_unit
-    elif time_unit and unit != time_unit:
-        raise Miss("%s gives times in %s, not %s" % (path, unit, time_unit))
-    if unit is None:
-        raise Miss("%s has no time unit (report_units), and none was given" % path)
-    result = {}
-    for clock, (low, high) in latencies.items():
-        names = pins.get(clock, [])
-        result[clock] = (low * scale[unit], high * scale[unit], names[0] if names else "?", names[-1] if names else "?")
-    return result
+            fields = line.split()
+            if len(fields) != 6 or fields[2] not in ("register", "sram"):
+                raise Miss("%s: cannot read '%s'" % (path, line.strip()))
+            clock, kind, pin = fields[1:4]
+            sinks.setdefault(clock, []).append((kind, pin, float(fields[4]), float(fields[5])))
+    if corner is None or not finished:
+        raise Miss("%s is not a whole clock tree report" % path)
+    return corner, sinks
 
 
-def check_clocks(path, section, time_unit, clocks, insertion_limit):
-    latencies = read_clock_latency(path, section, time_unit)
+def check_clocks(paths, clocks, insertion_limit):
     passed = True
-    for clock in clocks:
-        if clock not in latencies:
-            raise Miss("%s has no rising latency of %s (report_clock_latency)" % (path, clock))
-        low, high, first, last = latencies[clock]
-        figure = "%.1f ps, from %.1f ps (%s) to %.1f ps (%s)" % (high - low, low, first, high, last)
-        passed &= report("skew %s" % clock, high - low < SKEW_MAX_PS, figure, "under %.0f ps at SS" % SKEW_MAX_PS)
-        figure = "%.1f ps, latest arrival at a register or macro" % high
-        if insertion_limit is None:
-            report("insertion %s" % clock, True, figure, "none given")
-        else:
-            passed &= report("insertion %s" % clock, high <= insertion_limit, figure, "at most %.0f ps" % insertion_limit)
+    judged = False
+    for path in paths:
+        corner, sinks = read_clock_tree(path)
+        judged |= corner == "slow"
+        for clock in clocks:
+            pins = sinks.get(clock, [])
+            kinds = {kind for kind, _, _, _ in pins}
+            if kinds != {"register", "sram"}:
+                raise Miss("%s lacks register or SRAM clock pins of %s" % (path, clock))
+            early = sorted(pins, key=lambda pin: pin[2])
+            late = sorted(pins, key=lambda pin: pin[3])
+            early_spread = early[-1][2] - early[0][2]
+            late_spread = late[-1][3] - late[0][3]
+            skew = max(early_spread, late_spread)
+            figure = "%.1f ps over %d pins (late %.1f to %.1f ps, %s to %s; early spread %.1f ps)" % (
+                skew, len(pins), late[0][3], late[-1][3], late[0][1], late[-1][1], early_spread)
+            name = "skew %s %s" % (clock, corner)
+            if corner == "slow":
+                passed &= report(name, skew < SKEW_MAX_PS, figure, "under %.0f ps at SS" % SKEW_MAX_PS)
+            else:
+                report(name, True, figure, "none at this corner")
+            figure = "%.1f ps, latest arrival at a register or SRAM clock pin" % late[-1][3]
+            if insertion_limit is None or corner != "slow":
+                report("insertion %s %s" % (clock, corner), True, figure, "none given")
+            else:
+                passed &= report("insertion %s %s" % (clock, corner), late[-1][3] <= insertion_limit, figure,
+                                 "at most %.0f ps" % insertion_limit)
+    if not judged:
+        raise Miss("no clock tree report of the slow corner")
     return passed
 
 
@@ -341,10 +329,8 @@ def main():
     parser.add_argument("--netlist", help="flat netlist for the SLVT share")
     parser.add_argument("--floorplan-def", help="DEF after the floorplan, for the starting utilization")
     parser.add_argument("--def", dest="layout", help="latest DEF, for the M7 reservation")
-    parser.add_argument("--clock-report", help="slow-corner timing report with report_clock_latency, derates off")
-    parser.add_argument("--clock-section", help="section of the clock report to read, after its '== ' mark")
-    parser.add_argument("--time-unit", choices=["ps", "ns"], help="time unit of the clock report, if it has no report_units")
-    parser.add_argument("--clock", action="append", default=[], help="clock to judge in the clock report")
+    parser.add_argument("--clock-tree", action="append", default=[], help="clock tree report of one corner, in ps")
+    parser.add_argument("--clock", action="append", default=[], help="clock to judge in the clock tree reports")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF files")
     parser.add_argument("--insertion-limit-ps", type=float, help="largest clock insertion delay")
     parser.add_argument("--only", help="comma-separated targets: %s (default all)" % ",".join(TARGETS))
@@ -374,12 +360,11 @@ def main():
                 else:
                     passed = check_m7(Layout(path), directions)
             else:
-                if not options.clock_report:
-                    raise Miss("no --clock-report")
+                if not options.clock_tree:
+                    raise Miss("no --clock-tree")
                 if not options.clock:
                     raise Miss("no --clock")
-                passed = check_clocks(options.clock_report, options.clock_section, options.time_unit, options.clock,
-                                      options.insertion_limit_ps)
+                passed = check_clocks(options.clock_tree, options.clock, options.insertion_limit_ps)
         except (Miss, OSError, ValueError) as error:
             report(target, False, "not measured: %s" % error, "-")
             passed = False
