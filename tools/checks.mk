@@ -11,7 +11,8 @@ CHECKS_DEF ?= $(FLOW_BUILD)/placed.def
 CHECKS_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
 CHECKS_STAGES ?= $(FLOW_BUILD)/stages
 CHECKS_FLOORPLAN_DEF ?= $(FLOW_BUILD)/floorplan.def
-CHECKS_CLOCK_REPORT ?= $(FLOW_BUILD)/timing_cts_slow.txt
+CHECKS_SPEF ?= $(FLOW_BUILD)/final.spef
+CHECKS_SDC ?= $(FLOW_SDC)
 CHECKS_NETLIST := $(CHECKS_BUILD)/netlist/layout.v
 FOURSTATE_NETLISTS ?= $(FLOW_BUILD)/synth.v $(CHECKS_NETLIST)
 
@@ -41,10 +42,15 @@ scan-shift: $(CHECKS_NETLIST)
 four-state: $(FOURSTATE_NETLISTS)
 	tools/fourstate.sh $(CHECKS_BUILD)/four_state $(FOURSTATE_NETLISTS)
 
+# Time the clock tree of the checked layout at one corner, with its parasitics
+$(CHECKS_BUILD)/clock_tree_%.txt: FORCE
+	@mkdir -p $(@D)
+	FLOW_DB=$(CHECKS_DB) REPORT_PARASITICS=$(CHECKS_SPEF) REPORT_CORNER=$* REPORT_SDC=$(CHECKS_SDC) \
+	  $(LAYPNR) -exit $(CURDIR)/flow/report_clock_tree.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
+
 # Measure the targets that sign-off leaves out
-# The clock tree figures come from the tree stage's slow-corner report, in ps
-# as the ASAP7 libraries give them.
-check-targets: $(CHECKS_NETLIST) cts
+check-targets: $(CHECKS_NETLIST) $(CHECKS_BUILD)/clock_tree_slow.txt $(CHECKS_BUILD)/clock_tree_fast.txt
 	python3 scripts/check_targets.py --netlist $(CHECKS_NETLIST) --floorplan-def $(CHECKS_FLOORPLAN_DEF) \
-	  --def $(CHECKS_DEF) --clock-report $(CHECKS_CLOCK_REPORT) --clock-section "clock tree without derates" \
-	  --time-unit ps --clock clk_core --clock clk_dq $(addprefix --lef ,$(CHECKS_LEF))
+	  --def $(CHECKS_DEF) --clock-tree $(CHECKS_BUILD)/clock_tree_slow.txt --clock-tree $(CHECKS_BUILD)/clock_tree_fast.txt \
+	  --clock clk_core --clock clk_dq $(addprefix --lef ,$(CHECKS_LEF))
