@@ -27,3 +27,8 @@ sdc = ["constraints/cell_writer_eco_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cell_writer_shift.sdc"]
+
+# The revision's own target: clk_core at 935 MHz or faster
+[[goal]]
+figure = "period_ns"
+max = 1.0695
