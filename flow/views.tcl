@@ -32,6 +32,50 @@ puts "views: timing model of $corner written"
 
 # Write the abstract once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $directory/cell_writer.lef
-  puts "views: abstract written"
+  write_abstract_lef -bloat_occupied_layers $directory/cell_writer.lef.new
+
+  # Find the M7 reservation stripes
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set units [$block getDbUnitsPerMicron]
+  set stripes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M7"} continue
+    if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} {
+      error "views: an M7 blockage at x = [expr {[$box xMin] / double($units)}] um stops short of the die edges"
+    }
+    lappend stripes [list [$box xMin] [$box xMax]]
+  }
+  if {![llength $stripes]} { error "views: no M7 reservation in [$block getName]" }
+
+  # Obstruct M7 between the stripes only
+  # The abstract obstructs every layer in use over the whole die, which would
+  # close the stripes that the top routes through.
+  set rects {}
+  set x [$die xMin]
+  foreach stripe [lsort -integer -index 0 $stripes] {
+    lassign $stripe low high
+    if {$low > $x} { lappend rects [list $x $low] }
+    set x [expr {max($x, $high)}]
+  }
+  if {$x < [$die xMax]} { lappend rects [list $x [$die xMax]] }
+  set lines [lmap rect $rects {
+    format "     RECT  %g %g %g %g ;" [expr {[lindex $rect 0] / double($units)}] [expr {[$die yMin] / double($units)}] \
+      [expr {[lindex $rect 1] / double($units)}] [expr {[$die yMax] / double($units)}]
+  }]
+  set stream [open $directory/cell_writer.lef.new]
+  set text [read $stream]
+  close $stream
+  set obstructions [string first "\n  OBS\n" $text]
+  set pattern {\n    LAYER M7 ;\n( *RECT [^;]*;\n)(?= *(LAYER|END))}
+  if {$obstructions < 0 || ![regexp -start $obstructions -indices $pattern $text -> span]} {
+    error "views: the abstract has no single M7 obstruction to open"
+  }
+  set text [string replace $text {*}$span "[join $lines \n]\n"]
+  set stream [open $directory/cell_writer.lef.new w]
+  puts -nonewline $stream $text
+  close $stream
+  file rename -force $directory/cell_writer.lef.new $directory/cell_writer.lef
+  puts "views: abstract written, M7 open in [llength $stripes] stripes"
 }
