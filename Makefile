@@ -8,7 +8,7 @@ ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 CONFIG := signoff/cell_writer.toml
 ECO_CONFIG := signoff/cell_writer_eco.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 
 # Synthesis and layout stages, and the equivalence proof
 include tools/flow.mk
@@ -16,7 +16,7 @@ include tools/depth.mk
 include tools/checks.mk
 include tools/eco.mk
 
-.PHONY: help lint bench model early check-floorplan ci signoff-ci signoff handoff
+.PHONY: help lint bench model early check-floorplan ci signoff-ci signoff handoff floorplan-picture
 
 help:
 	@echo "make bench            testbench runs on the RTL"
@@ -26,6 +26,7 @@ help:
 	@echo "make signoff          every level to GDS, then the sign-off command"
 	@echo "make eco              the timing ECO of the routed base to 935 MHz"
 	@echo "make handoff          hand-off views of the base revision (eco-handoff: of the ECO)"
+	@echo "make floorplan-picture  floorplan picture of the routed base for the documents"
 
 # Lint the RTL
 lint:
@@ -56,14 +57,39 @@ signoff-ci:
 ci: signoff-ci place equivalence early check-floorplan four-state scan-shift
 	@echo "ci: all steps passed"
 
-# Rebuild both revisions to GDS, run the own checks on each final layout, then sign-off
-# Both revisions are judged before the target fails, so one run reports both.
-signoff: final handoff eco eco-handoff
-	$(MAKE) checks CHECKS_DB=$(FLOW_BUILD)/final.odb CHECKS_DEF=$(FLOW_BUILD)/final.def \
-	  CHECKS_CHAINS=$(FLOW_BUILD)/scan_chains.tsv
-	$(MAKE) checks CHECKS_BUILD=$(BUILD)/checks_eco CHECKS_DB=$(ECO_BUILD)/final.odb CHECKS_DEF=$(ECO_BUILD)/final.def \
-	  CHECKS_CHAINS=$(FLOW_BUILD)/scan_chains.tsv
-	base=0; eco=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || base=$$?; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || eco=$$?; \
-	exit $$(( base | eco ))
+# Draw the small floorplan picture of the routed base for the documents
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+floorplan-picture: $(FLOW_BUILD)/final.def
+	$(KLAYOUT_PYTHON) scripts/picture_small.py $(FLOW_BUILD)/final.def doc/images/cell_writer_floorplan.png
+
+# Rebuild both revisions to GDS, run the own checks on each final layout and sign off both
+# Every step runs whatever failed before it, as far as its inputs exist, and
+# the target fails at the end with the list of failed steps. The base
+# revision's sign-off runs beside the ECO round, which needs few cores.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_ARGS ?=
+BASE_CHECKS = CHECKS_DB=$(FLOW_BUILD)/final.odb CHECKS_DEF=$(FLOW_BUILD)/final.def CHECKS_SPEF=$(FLOW_BUILD)/final.spef \
+  CHECKS_CHAINS=$(FLOW_BUILD)/scan_chains.tsv
+ECO_CHECKS = CHECKS_BUILD=$(BUILD)/checks_eco CHECKS_DB=$(ECO_BUILD)/final.odb CHECKS_DEF=$(ECO_BUILD)/final.def \
+  CHECKS_SPEF=$(ECO_BUILD)/final.spef CHECKS_SDC=$(ECO_SDC) CHECKS_CHAINS=$(FLOW_BUILD)/scan_chains.tsv
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); failed=""; \
+	step() { name=$$1; shift; echo "signoff: step $$name"; "$$@" && return 0; failed="$$failed $$name"; echo "signoff: step $$name failed"; return 1; }; \
+	base_run=""; eco_built=""; \
+	if step base-build $(MAKE) final handoff; then \
+	  signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cell_writer $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_OUT)/cell_writer.log 2>&1 & base_run=$$!; \
+	  step base-checks $(MAKE) -k checks $(BASE_CHECKS) || :; \
+	fi; \
+	if step eco-build $(MAKE) eco eco-handoff; then eco_built=1; step eco-checks $(MAKE) -k checks $(ECO_CHECKS) || :; fi; \
+	if [ -n "$$base_run" ]; then \
+	  wait $$base_run || failed="$$failed base-signoff"; tail -3 $(SIGNOFF_OUT)/cell_writer.log; \
+	else failed="$$failed base-signoff"; fi; \
+	if [ -n "$$eco_built" ]; then \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cell_writer_eco $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_OUT)/cell_writer_eco.log 2>&1 || failed="$$failed eco-signoff"; \
+	  tail -3 $(SIGNOFF_OUT)/cell_writer_eco.log; \
+	else failed="$$failed eco-signoff"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed steps:$$failed"; exit 1; fi; \
+	echo "signoff: both revisions built, checked and signed off"
