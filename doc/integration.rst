@@ -11,9 +11,12 @@ with its long edges west and east. These notes give what you need to place it
 in a chip. The ports and their rules are in the interface specification, and
 the floorplan in the specification, section Floorplan.
 
-The hand-off views of both revisions are built by the Makefile, and each
-revision has passed a whole run of the sign-off command on its layout. The
-figures at the SRAMs rest on their abstract views and are estimates.
+.. figure:: images/cell_writer_floorplan.png
+   :width: 440
+
+   The routed base revision with its macros and pin edges. The signal wires
+   are drawn faint, and the M7 reservation and the supply layers M8 and M9 are
+   left out.
 
 
 Ports by edge
@@ -67,6 +70,35 @@ edge.
 Reset
 -----
 
+Each reset port passes through a two-flop synchronizer of its own domain, so
+both assertion and release are synchronous there, and the two domains tell
+each other of a reset through synchronizers. The specification, section
+Clocking and resets, describes the handshake, and the interface
+specification, section Ports during and after each reset, gives the edge at
+which each port changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Domain
+     - Reset asserted
+     - Reset released
+   * - Core (``rst_core_n``)
+     - All core state clears, and the prefetch queue empties because its read
+       pointer follows the synchronized write pointer. ``arr_ready``,
+       ``bw_valid`` and ``lw_valid`` fall. The reset reaches the refill
+       domain, which drops ``fr_ready`` and ``fr_request``.
+     - The core waits until the refill domain has seen the release and the
+       synchronized write pointer is stable, then clears the tail banks.
+       ``arr_ready`` rises once that is done.
+   * - Refill (``rst_dq_n``)
+     - ``fr_ready`` and ``fr_request`` fall. No data clears, and the words
+       already transferred are kept. The write pointer clears only if the core
+       is in reset too.
+     - ``fr_ready`` rises if the core is out of reset and the prefetch queue
+       is not full.
+
 Assert ``rst_core_n`` and ``rst_dq_n`` together at power-up, with both clocks
 running, for at least the minimum width of the interface specification, section
 Reset. The resets are asynchronous at the pins and need no timing at the top.
@@ -75,8 +107,7 @@ You may release them in either order.
 A core reset forgets every queue and every free block that the writer holds, so
 the dequeue side must restart its queue state and its free list whenever
 ``rst_core_n`` is asserted. Drive ``rst_core_n`` from the same reset as the
-dequeue side's queue state. ``rst_dq_n`` resets only the refill interface, which
-keeps the words already transferred, and can be asserted alone.
+dequeue side's queue state. ``rst_dq_n`` can be asserted alone.
 
 
 Obligations of the neighbours
@@ -94,9 +125,9 @@ The buffer banks take every bank write. There is no backpressure on ``bw_*``.
 
 The dequeue side must keep to the rules of the interface specification, section
 Dequeue-side rules. In short, it reads a cell only after the cell's bank write,
-matches bank writes to queues by address in any order, and keeps each queue's
-tail block until a link record names its successor. On the refill side it
-offers only free blocks, four to a word, and it should answer ``fr_request``
+matches bank writes to queues by address in any order, keeps each queue's tail
+block until a link record names its successor, and offers on the refill
+interface only blocks that are free. It should also answer ``fr_request``
 quickly enough. At full load the reset low mark leaves the dequeue side about
 17 ``clk_core`` cycles to answer, as the specification, section Sizes, derives.
 If your dequeue side takes longer, raise the low mark with a configuration cell.
@@ -106,10 +137,13 @@ Routing over the block
 ----------------------
 
 A third of the M7 tracks over the block is left free for your routes, as
-vertical stripes that the specification, section Routing and the M7 reservation,
-places. The block's LEF obstructs M1 to M7 except those stripes, so your router
-can cross the block from north to south on M7 inside them. M8 and M9 over the
-block carry its power mesh.
+vertical stripes that the specification, section Routing and the M7
+reservation, places. Each stripe is 16 tracks (1.024 um) wide and one starts
+every 48 tracks, so the 49 stripes hold 784 of the block's 2,322 M7 tracks
+(33.8%). The block's LEF obstructs M1 to M7 over the whole block except those
+stripes, so your router can cross the block from north to south on M7 inside
+them. The block's own M7 supply straps lie between the stripes. M8 and M9 over
+the block carry its power mesh and are obstructed too.
 
 
 Power
@@ -119,9 +153,9 @@ The block's supply pins are its M9 straps, ``VDD`` and ``VSS``. Its static drop,
 measured from those pins, is within 2.5% of the supply on each rail. The drop of
 your grid from the bumps to the block's pins adds to it, so your share is your
 chip's budget less 2.5%. With a chip budget of 5% on each rail, for example, the
-top's grid may drop at most 2.5% at the block's pins. The block's power comes
-from the sign-off run of its workload, with 1.5 mW for each of its ten SRAM
-macros (estimate), and it has not been computed yet.
+top's grid may drop at most 2.5% at the block's pins. The sign-off run of the
+workload gives 98.2 mW for the base revision, with 1.5 mW for each of its ten
+SRAM macros (run signoff-03, estimate).
 
 
 Test
@@ -142,40 +176,88 @@ Hand-off views
 ``make handoff`` builds the views of the base revision from the routed layout
 and places them in ``build/handoff/base/``. ``make eco-handoff`` builds those
 of the ECO revision in ``build/handoff/eco/``. The two sets have the same
-files, and the ECO's timing views are written at 1.0695 ns.
+files, and the ECO's timing views and constraints are at 1.0695 ns. Every
+timing view is written in a session that has one corner loaded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 36 50
+   :widths: 14 30 56
 
    * - View
      - File
-     - Content
+     - Content and origin
    * - GDS
      - ``cell_writer.gds``
-     - The routed block, with the SRAM macros as instances
+     - The routed block as streamed by the flow. The SRAM macros are
+       instances whose fake views carry no layout.
    * - LEF
      - ``cell_writer.lef``
-     - Outline, pins, M7 reservation and obstructions
+     - Abstract written from the final database: outline, pins on M4 (west
+       and east) and M5 (south and north), the supply pins on M9, and
+       obstructions over every layer, with M7 open in the reservation stripes.
    * - Liberty
      - ``cell_writer_slow.lib``, ``cell_writer_fast.lib``
-     - Timing views at the slow and fast corners. Each is written with one
-       corner loaded and without a driving cell on the inputs, so that the
-       fast view keeps fast clock-to-output and the arcs carry no driver
-       delay.
+     - Timing models written from the final database with its extracted
+       wires, from the functional constraints. The inputs have no driving
+       cell, so the arcs carry no driver delay, and each clock pin carries the
+       tree's latency as its clock tree paths.
    * - Netlist
      - ``cell_writer.v``
      - The final Verilog netlist with scan
    * - SPEF
      - ``cell_writer_slow.spef``, ``cell_writer_fast.spef``
-     - Parasitics for each corner, for flat timing at the top with the block's
-       instance path
+     - The routed wires extracted at each corner, for flat timing at the top
+       with the block's instance path
    * - SDC
-     - ``cell_writer_func.sdc``, ``cell_writer_shift.sdc``, and for the ECO
-       revision ``cell_writer_eco_func.sdc``
-     - The block's constraints for the functional and shift modes. The ECO
-       revision's functional file sets the 1.0695 ns period and reads the base
-       file beside it.
+     - ``cell_writer_func_slow.sdc``, ``cell_writer_func_fast.sdc``,
+       ``cell_writer_shift_slow.sdc``, ``cell_writer_shift_fast.sdc``
+     - Stand-alone constraints of each mode at each corner, which need no
+       other file. They keep the clocks, uncertainties, derates, case
+       analysis, drivers, loads and exceptions of the block's own
+       constraints, and give every port delay as a plain number against its
+       clock.
 
-The timing views and the drop rest on the fake SRAM views, so their SRAM figures
-are estimates.
+The block's own constraints count each port delay from the clock arrival at
+the register nearest the mean arrival of its clock. The stand-alone files
+fold that register's propagated arrival at the corner into each delay, less
+the common clock path that timing credits between it and the worst path of the
+same ports, so that each file gives the block the same worst slack on each
+interface and on the whole design as its own constraints, within 0.5 ps. The
+hand-off step checks this for every file, and the logs ``sdc_*.log`` beside
+the views hold the comparison. The arrival differs by 124 to 165 ps between
+the corners (run handoff-01), so each corner has its own file.
+
+The hand-off step then reads the views back as you would, in a session with
+nothing else loaded, and fails on a mismatch. It compares the LEF with the
+routed DEF (size, pin edges and shapes, the M7 openings) and each Liberty
+model's port checks and delays with the port budgets, and writes
+``read_back.log``. The run record Hand-off: views read back gives the figures.
+
+
+Corners and estimates
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Corner
+     - Library
+     - Use
+   * - Slow (SS)
+     - 0.63 V, 100 C
+     - Setup, and hold
+   * - Fast (FF)
+     - 0.77 V, 0 C
+     - Hold
+
+The wires are extracted with the platform's one set of extraction rules, so
+both SPEF files carry the same resistance and capacitance, and only the
+libraries differ between the corners. The constraints add 5% of on-chip
+variation on cells and wires.
+
+The SRAM macros have abstract views with typical timing only, which the
+constraints derate by 10%. Every figure that passes through a macro is
+therefore an estimate: the timing of paths into and out of the tail banks and
+the prefetch queue, the models' minimum period, and the power and drop. The
+port paths start and end in flops beside the pins and pass through no macro.
