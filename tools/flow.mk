@@ -192,23 +192,34 @@ $(FLOW_BUILD)/final.def: $(FLOW_STAMPS)/final
 	$(call final_steps,$(FLOW_ORFS),$(FLOW_RESULTS),$(FLOW_BUILD),$(FLOW_LOGS),$(FLOW_SDC))
 
 # Hand-off views: abstract, timing model and parasitics at each corner, netlist, constraints and GDS
-# Each corner's model is written in a session of its own, from constraints
-# without the driving cells, which would otherwise count into every arc.
+# Each corner's model is written in a session of its own, from the
+# revision's functional constraints without the driving cells, which would
+# otherwise count into every arc.
 HANDOFF := $(CURDIR)/build/handoff/base
-HANDOFF_SDC := $(FLOW_BUILD)/views/cell_writer_func_undriven.sdc
 
 # Views of one revision: $(1) folder, $(2) layout folder, $(3) core period (ps), $(4) constraints to deliver
+# The stand-alone constraints of each mode and corner are written from $(4),
+# whose first file is the functional one and last the shift one.
 define handoff_views
-$(1)/cell_writer.gds: $(2)/final.def $(FLOW_SDC) $(4) $(CURDIR)/flow/views.tcl $(CURDIR)/flow/libraries.tcl
+$(1)/cell_writer.gds: $(2)/final.def $(FLOW_SDC) $(4) $(addprefix $(CURDIR)/flow/,views.tcl libraries.tcl handoff_sdc.tcl) \
+  $(CURDIR)/scripts/read_views.py
 	@echo "flow: hand-off views in $(1)"
-	@mkdir -p $(1) $(dir $(HANDOFF_SDC))
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_SDC)
+	@mkdir -p $(1) $(2)/views
+	$$(foreach file,$$(sort $(FLOW_SDC) $$(firstword $(4))),grep -v '^set_driving_cell' $$(file) > $(2)/views/$$(notdir $$(file));)
 	$$(foreach corner,slow fast,\
-	  FLOW_DB=$(2)/final.odb VIEW_CORNER=$$(corner) VIEW_SDC=$(HANDOFF_SDC) VIEW_PERIOD=$(3) VIEW_DIR=$(1) \
+	  FLOW_DB=$(2)/final.odb VIEW_CORNER=$$(corner) VIEW_SDC=$(2)/views/$$(notdir $$(firstword $(4))) VIEW_PERIOD=$(3) VIEW_DIR=$(1) \
 	  $$(LAYPNR) -exit $(CURDIR)/flow/views.tcl > $(1)/views_$$(corner).log 2>&1 \
 	  || { tail -20 $(1)/views_$$(corner).log; exit 1; };)
+	$$(foreach corner,slow fast,$$(foreach mode,func shift,\
+	  FLOW_DB=$(2)/final.odb VIEW_CORNER=$$(corner) VIEW_MODE=$$(mode) \
+	  VIEW_SDC=$$(if $$(filter func,$$(mode)),$$(firstword $(4)),$$(lastword $(4))) \
+	  VIEW_SPEF=$(1)/cell_writer_$$(corner).spef VIEW_OUTPUT=$(1)/cell_writer_$$(mode)_$$(corner).sdc \
+	  $$(LAYPNR) -exit $(CURDIR)/flow/handoff_sdc.tcl > $(1)/sdc_$$(mode)_$$(corner).log 2>&1 \
+	  || { tail -30 $(1)/sdc_$$(mode)_$$(corner).log; exit 1; };))
 	cp $(2)/final.v $(1)/cell_writer.v
-	cp $(4) $(1)/
+	python3 $(CURDIR)/scripts/read_views.py $(1) --def $(2)/final.def > $(1)/read_back.log 2>&1 \
+	  || { grep -E '^(FAIL|read_views)' $(1)/read_back.log; exit 1; }
+	@grep '^read_views: passed' $(1)/read_back.log
 	cp $(2)/final.gds $(1)/cell_writer.gds.new
 	mv $(1)/cell_writer.gds.new $(1)/cell_writer.gds
 	@ls -l $(1)
