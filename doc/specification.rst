@@ -612,7 +612,7 @@ Power grid
        1.08 um, which join its M4 supply pins
    * - M6
      - horizontal
-     - Straps every 10.8 um, and over each tail bank every 1.536 um
+     - Straps every 10.8 um, and over each tail bank every 3.072 um
    * - M7
      - vertical
      - Straps that join M6 to M8, in every fourth gap between the reserved
@@ -630,9 +630,12 @@ give for the workload, so the sign-off analysis takes about 6.5 mW in each
 macro, about 9 mA at 0.7 V (estimate, since the views are abstract). That
 current enters each macro's M4 stripes near their middle, and a sparse grid
 dropped 44 mV there (run signoff-01). The grid over the tail banks therefore
-carries it up within a few microns: M5 straps every 1.08 um across the M4 stripes, M6
-straps every 1.536 um and a pair of M7 straps in each free gap of the
-reservation, which the M8 mesh joins. The prefetch macros face each other
+carries it up within a few microns: M5 straps every 1.08 um across the M4
+stripes, M6 straps every 3.072 um and a pair of M7 straps in each free gap of
+the reservation, which the M8 mesh joins. The M6 straps only join M5 to M7
+over less than 1.6 um, so they are kept sparse to leave room for the routes
+that cross the banks (run record Final: sizing the M6 straps over the tail
+banks). The prefetch macros face each other
 across a channel too narrow for M6 straps of their own, so they have the dense
 M5 straps alone. The via arrays between M6 and M7 and between M8 and M9 need a
 wider cut pitch than the grid generator's default, which breaks the via
@@ -644,17 +647,17 @@ Clock trees
 The ``clk_core`` tree has about 17,950 sinks, some of them behind clock gates.
 It starts at the north edge, balances the port registers on the west and east
 edges, and clocks the tail banks and the prefetch macros' read clock from the
-register tree, not from a separate macro tree. Each macro clock pin hangs on a
-branch of three buffers that starts three levels above the nearest leaf (run
-record Final: balancing the SRAM clock branches).
-``clk_dq`` clocks about 120 flops and the prefetch macros' write clock in
-the south centre, from a trunk that runs down from the north edge. The target
-skew is under 40 ps at SS on each clock. The tree builder is bounded to 25 ps
-(run record Final: die size for the smaller RTL, and a bound on tree skew),
-and the registers' clock arrivals in the routed base revision spread over
-28.6 ps at SS (run final-07). With the macros' clock pins the spread at the
-tree stage is 57.7 ps, because the branch of the tail bank ``g_bank[4]``
-comes 17 ps after the latest register, so the aim of 40 ps is not met.
+register tree, not from a separate macro tree. Each macro gets a branch of
+two or three buffers that taps the register tree two to four levels above the
+leaf nearest to it. The repair step times six such variants for every macro
+and keeps the one whose arrival lies nearest the mean arrival of its clock's
+registers (run record Clock tree: SRAM branches chosen by their arrival).
+``clk_dq`` clocks about 130 flops and the prefetch macros' write clock in
+the south centre, from a trunk that runs down from the north edge. The tree
+builder is bounded to 25 ps (run record Final: die size for the smaller RTL,
+and a bound on tree skew). Skew, as defined in Clocking and resets, must stay
+under 40 ps at SS on each clock. The README gives the figures of the last
+whole run.
 
 
 Timing budget
@@ -845,7 +848,7 @@ of the seven broken variants fails.
 
 The self-checking testbench is written from the interface specification and
 compares the ports against a reference model. Its twelve runs pass on commit
-``bcab52b`` in about 9 s together, with 7.409 cells a cycle in workload, 8.000
+``bcab52b`` in about 8 s together, with 7.409 cells a cycle in workload, 8.000
 in banks8 and at most 8 cycles from lane to bank write. The runs and the faults
 that each one covers are listed in the design review. The sign-off source
 checks (lock, design, bench, coverage and mutants) pass, and mutant testing
