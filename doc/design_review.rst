@@ -143,8 +143,10 @@ broken variant named there fails as it should.
      - high
      - The dequeue side keeps a queue's tail block until a link record names
        its successor. The writer never closes a queue.
-     - ``link_records`` and its variant 1. The testbench never offers a
-       block twice, so it does not cover this case.
+     - ``link_records`` and its variant 1, and the bench runs reset_core,
+       reset_dq and mixed, in which a dequeue-side model keeps this rule and
+       returns each block of a pool of 1,024 from 4 to 13 times (the
+       specification, section Block recycling)
      - passed
    * - SR-2
      - The first form's two-cycle pause is shorter than the three cycles that a

@@ -675,8 +675,10 @@ In both phases the stagger puts the cells of lanes *i* and *i* + 4 in the same
 slot, and the testbench supplies pointers whose neighbours in the stream
 differ in ``block[0]``, which puts the two blocks taken in one cycle in
 different buffer banks. Without the stagger all eight cells of a cycle fall
-in one slot and reach only four buffer banks. The testbench supplies each
-pointer value once in a simulation and never offers a block again.
+in one slot and reach only four buffer banks. In these runs the testbench
+supplies each pointer value once and never offers a block again. The runs
+that recycle blocks through a model of the dequeue side are described in the
+specification, section Block recycling.
 
 Three bounds hold under contention, and the testbench checks each of them:
 

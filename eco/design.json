@@ -49,9 +49,12 @@
   "top": "cell_writer_tb",
   "files": [
    "tb/cw_reference_model.sv",
+   "tb/cw_dequeue_model.sv",
    "tb/cell_writer_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload +seed=1",
@@ -61,10 +64,10 @@
    "+test=one_bank +seed=5",
    "+test=config +seed=6",
    "+test=starve +seed=7",
-   "+test=reset_core +seed=8",
-   "+test=reset_dq +seed=9",
+   "+test=reset_core +seed=8 +recycle",
+   "+test=reset_dq +seed=9 +recycle",
    "+test=reset_close +seed=10",
-   "+test=mixed +seed=11",
+   "+test=mixed +seed=11 +recycle",
    "+test=bank_share +seed=12"
   ]
  },

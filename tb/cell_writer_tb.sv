@@ -5,6 +5,7 @@ module cell_writer_tb;
   timeprecision 1ps;
 
   import cw_reference_model_pkg::*;
+  import cw_dequeue_model_pkg::*;
 
   localparam real DQ_PERIOD_NS = 1.25;
   localparam int RESET_GRACE_CORE = 6;
@@ -26,37 +27,12 @@ module cell_writer_tb;
   localparam int ERRORS_PRINTED = 20;
 
   // Design ports
-  logic          clk_core = 0;
-  logic          clk_dq = 0;
-  logic          rst_core_n = 0;
-  logic          rst_dq_n = 0;
-  logic [7:0]    arr_valid = '0;
-  logic [7:0]    arr_ready;
-  logic [63:0]   arr_queue = '0;
-  logic [7:0]    arr_sop = '0;
-  logic [7:0]    arr_eop = '0;
-  logic [511:0]  arr_desc = '0;
-  logic [15:0]   bw_valid;
-  logic [223:0]  bw_addr;
-  logic [15:0]   bw_sop;
-  logic [15:0]   bw_eop;
-  logic [1023:0] bw_desc;
-  logic [7:0]    lw_valid;
-  logic [63:0]   lw_queue;
-  logic [127:0]  lw_prev;
-  logic [127:0]  lw_next;
-  logic [127:0]  lw_head;
-  logic [87:0]   lw_count;
-  logic          fr_valid = 0;
-  logic          fr_ready;
-  logic [63:0]   fr_ptr = '0;
-  logic          fr_request;
-  logic          scan_en = 0;
-  logic          test_mode = 0;
-  logic [15:0]   scan_in = '0;
-  logic [15:0]   scan_out;
+  logic rst_core_n = 0;
+  logic rst_dq_n = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
 
-  cell_writer dut (.*);
+  `include "cell_writer_ports.svh"
 
   typedef struct {
     logic [7:0]  queue;
@@ -76,7 +52,11 @@ module cell_writer_tb;
   int corrupt_cell = -1;
   int watchdog_cycles = 60000;
   int age_limit = 1000;
+  bit recycle = 0;
+  int recycle_pool = 1024;
+  real drain_rate = 6.0;
   cell_writer_model model;
+  dequeue_model dequeue;
 
   // Cycle counts and reset state
   longint core_cycle = 0;
@@ -106,6 +86,15 @@ module cell_writer_tb;
   realtime fr_ready_time = 0;
   bit ready_order_pending = 0;
   bit dq_ready_seen = 0;
+
+  // Transfers at the first ready edge after each reset: 1 waits for ready to fall, 2 for it to rise
+  int arr_first_state = 0;
+  int fr_first_state = 0;
+  int arr_first_edges = 0;
+  int arr_first_transfers = 0;
+  int fr_first_edges = 0;
+  int fr_first_transfers = 0;
+  bit first_transfers_required = 0;
 
   // Lane drivers
   stimulus_t lane_pending[LANES][$];
@@ -178,6 +167,9 @@ module cell_writer_tb;
 
   function automatic void report_model_errors();
     while (model.errors.size() > 0) fail(model.errors.pop_front());
+    if (recycle) begin
+      while (dequeue.errors.size() > 0) fail(dequeue.errors.pop_front());
+    end
   endfunction
 
   function automatic void finish_run();
@@ -190,6 +182,9 @@ module cell_writer_tb;
              accepted_words, model.used_pointers, core_resets, dq_resets, core_cycle);
     $display("summary: fr_request judged at %0d clk_dq edges, %0d checks of fr_ready after a reset",
              request_judged, ready_checks);
+    $display("summary: after a reset, %0d of %0d first arr_ready edges and %0d of %0d first fr_ready edges carried a transfer",
+             arr_first_transfers, arr_first_edges, fr_first_transfers, fr_first_edges);
+    if (recycle) dequeue.report();
     if (model.latency_samples > 0) begin
       $display("summary: lane to bank write latency mean %.2f, maximum %0d cycles; %0d cells without conflict, at most %0d cycles",
                real'(model.latency_sum) / real'(model.latency_samples), model.latency_max,
@@ -278,6 +273,13 @@ module cell_writer_tb;
     while (burst_queues.size() > count) void'(burst_queues.pop_back());
   endfunction
 
+  function automatic void use_all_queues(int shortest, int longest);
+    burst_queues.delete();
+    for (int q = 0; q < QUEUES; q++) burst_queues.push_back(q);
+    burst_length_min = shortest;
+    burst_length_max = longest;
+  endfunction
+
   function automatic void set_bursts(bit on);
     for (int lane = 0; lane < LANES; lane++) lane_bursts[lane] = on;
   endfunction
@@ -306,6 +308,10 @@ module cell_writer_tb;
       core_release_samples = 0;
       core_ready_seen = 0;
       ready_order_pending = 0;
+      if (core_resets > 0) begin
+        arr_first_state = 1;
+        fr_first_state = 1;
+      end
       if (core_reset_samples > core_grace) outputs_judged = 1;
       if (core_reset_samples == RESET_GRACE_CORE) begin
         core_sixth_edge = 1;
@@ -314,6 +320,7 @@ module cell_writer_tb;
       end
     end else if (core_reset_samples > 0) begin
       model.core_reset();
+      if (recycle) dequeue.core_reset(fr_offered, fr_word);
       core_reset_samples = 0;
       core_release_samples = 1;
       core_release_time = $realtime;
@@ -331,6 +338,14 @@ module cell_writer_tb;
     // A lone cell that finds every earlier cell written and a full pointer window meets no conflict
     for (int lane = 0; lane < LANES; lane++) begin
       if (arr_valid[lane] && arr_ready[lane] && offer[lane].desc[63:56] != CONFIG_TYPE) data++;
+    end
+
+    // Note whether the first edge of arr_ready after a core reset takes a cell
+    if (arr_first_state == 1 && arr_ready === 8'h00) arr_first_state = 2;
+    if (arr_first_state == 2 && rst_core_n && arr_ready !== 8'h00 && !$isunknown(arr_ready)) begin
+      arr_first_state = 0;
+      arr_first_edges++;
+      if ((arr_valid & arr_ready) != 8'h00) arr_first_transfers++;
     end
     quiet = (data == 1) && rst_core_n && core_release_samples > 200 && model.floor_known
             && model.level() - 4 * $countones(recent_words) - LEVEL_SLACK >= 64 && model.unwritten_count() == 0;
@@ -370,6 +385,9 @@ module cell_writer_tb;
     end
     if (records.size() > 0) begin
       model.link_cycle(core_cycle, records);
+      if (recycle) begin
+        foreach (records[r]) dequeue.link(core_cycle, records[r]);
+      end
       last_activity = core_cycle;
     end
   endfunction
@@ -389,6 +407,7 @@ module cell_writer_tb;
         write.eop = bw_eop[bank];
         write.desc = bw_desc[bank*64 +: 64];
         model.bank_write(write);
+        if (recycle) dequeue.bank_write(write);
         count_shared_write(int'(write.desc[31:0]), bank);
         check_watched_write(int'(write.desc[31:0]));
         last_activity = core_cycle;
@@ -554,6 +573,7 @@ module cell_writer_tb;
       dq_reset_samples++;
       dq_release_samples = 0;
       dq_ready_seen = 0;
+      if (dq_resets > 0) fr_first_state = 1;
     end else if (dq_reset_samples > 0) begin
       dq_reset_samples = 0;
       dq_release_samples = 1;
@@ -614,13 +634,22 @@ module cell_writer_tb;
         fail($sformatf("clk_dq cycle %0d: fr_ptr word accepted %0d clk_dq cycles into a core reset", dq_cycle, core_reset_dq_samples));
       end
       model.supply(fr_word);
-      pool_next += 4;
+      if (recycle) dequeue.transferred(fr_word);
+      else pool_next += 4;
       fr_offered = 0;
       accepted_words++;
       accepted = 1;
       if (burst_words_left > 0) burst_words_left--;
     end
     recent_words = {recent_words[6:0], accepted};
+
+    // Note whether the first edge of fr_ready after a reset takes a word
+    if (fr_first_state == 1 && fr_ready === 1'b0) fr_first_state = 2;
+    if (fr_first_state == 2 && rst_core_n && rst_dq_n && fr_ready === 1'b1) begin
+      fr_first_state = 0;
+      fr_first_edges++;
+      if (accepted) fr_first_transfers++;
+    end
   endfunction
 
   function automatic void check_refill_outputs();
@@ -696,7 +725,7 @@ module cell_writer_tb;
 
   // Refill driver
   function automatic void drive_refill();
-    if (!fr_offered && pool_next + 4 > POINTERS && !pool_exhausted) begin
+    if (!recycle && !fr_offered && pool_next + 4 > POINTERS && !pool_exhausted) begin
       pool_exhausted = 1;
       $display("note: clk_dq cycle %0d: every block pointer value has been supplied once", dq_cycle);
     end
@@ -727,7 +756,9 @@ module cell_writer_tb;
         end
         default: want = 0;
       endcase
-      if (want) begin
+      if (want && recycle) begin
+        fr_offered = dequeue.offer(fr_word);
+      end else if (want) begin
         fr_word = {pointer_pool[pool_next+3], pointer_pool[pool_next+2], pointer_pool[pool_next+1], pointer_pool[pool_next]};
         fr_offered = 1;
       end
@@ -743,6 +774,7 @@ module cell_writer_tb;
       collect_refill();
       check_refill_outputs();
       check_request();
+      if (recycle) dequeue.step();
       drive_refill();
     end
   end
@@ -825,9 +857,27 @@ module cell_writer_tb;
     wait_written(5000);
   endtask
 
+  task automatic wait_drained(int limit);
+    longint start = dq_cycle;
+    while (dequeue.unread() > 0) begin
+      @(posedge clk_dq);
+      if (dq_cycle - start > limit) begin
+        fail($sformatf("clk_dq cycle %0d: %0d cells still unread by the dequeue side after %0d clk_dq cycles",
+                       dq_cycle, dequeue.unread(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic progress_report(string label);
-    $display("progress: %s cycle %0d: %0d cells accepted, %0d written, %0d blocks linked, %0d words supplied",
-             label, core_cycle, model.data_cells, model.written_cells, model.used_pointers, accepted_words);
+    if (recycle) begin
+      $display("progress: %s cycle %0d: %0d cells accepted, %0d written, %0d read, %0d blocks linked, %0d freed, %0d free",
+               label, core_cycle, model.data_cells, model.written_cells, dequeue.cells_read, model.used_pointers,
+               dequeue.blocks_freed, dequeue.free_blocks.size());
+    end else begin
+      $display("progress: %s cycle %0d: %0d cells accepted, %0d written, %0d blocks linked, %0d words supplied",
+               label, core_cycle, model.data_cells, model.written_cells, model.used_pointers, accepted_words);
+    end
   endtask
 
   task automatic start_measure(longint from_cycle, longint to_cycle);
@@ -844,6 +894,18 @@ module cell_writer_tb;
       fail($sformatf("cycle %0d: measurement window of %0d cycles cut short", core_cycle, measure_to - measure_from));
     end
     return (measure_cycles > 0) ? real'(measure_cells) / real'(measure_cycles) : 0.0;
+  endfunction
+
+  // Require a transfer at the first ready edge after every reset
+  function automatic void check_first_transfers();
+    if (arr_first_edges != core_resets || arr_first_transfers != arr_first_edges) begin
+      fail($sformatf("%0d core resets, but %0d first arr_ready edges after them, %0d with a transfer",
+                     core_resets, arr_first_edges, arr_first_transfers));
+    end
+    if (fr_first_edges != core_resets + dq_resets || fr_first_transfers != fr_first_edges) begin
+      fail($sformatf("%0d resets, but %0d first fr_ready edges after them, %0d with a transfer",
+                     core_resets + dq_resets, fr_first_edges, fr_first_transfers));
+    end
   endfunction
 
   // Resets, asserted away from the clock edges and at least eight clk_dq cycles long
@@ -871,6 +933,12 @@ module cell_writer_tb;
     core_grace = on ? TEST_MODE_GRACE : RESET_GRACE_CORE;
     dq_grace = on ? TEST_MODE_GRACE : RESET_GRACE_DQ;
     $display("progress: cycle %0d: test_mode %0d", core_cycle, on);
+  endtask
+
+  // Wait for clk_dq edges and 0.2 ns more, so that a reset changes away from the clock edges
+  task automatic after_dq_edges(int edges);
+    repeat (edges) @(posedge clk_dq);
+    #(0.2ns);
   endtask
 
   task automatic core_reset_pulse(int dq_cycles);
@@ -908,10 +976,7 @@ module cell_writer_tb;
   task automatic run_workload();
     int warmup = 1000;
     real rate;
-    burst_queues.delete();
-    for (int q = 0; q < QUEUES; q++) burst_queues.push_back(q);
-    burst_length_min = 8;
-    burst_length_max = 8;
+    use_all_queues(8, 8);
     set_bursts(1);
     start_measure(core_cycle + warmup, core_cycle + workload_cycles);
     for (int elapsed = 0; elapsed < workload_cycles; elapsed += 2000) begin
@@ -1223,10 +1288,7 @@ module cell_writer_tb;
     progress_report("config every lane and queue");
 
     // Move the prefetch marks under burst traffic, the higher lane winning in one cycle
-    burst_queues.delete();
-    for (int q = 0; q < QUEUES; q++) burst_queues.push_back(q);
-    burst_length_min = 1;
-    burst_length_max = 8;
+    use_all_queues(1, 8);
     start = core_cycle + 3;
     send_config(2, mark_desc(SELECT_LOW_MARK, 100), start);
     send_config(5, mark_desc(SELECT_LOW_MARK, 320), start);
@@ -1258,10 +1320,7 @@ module cell_writer_tb;
   task automatic run_starve();
     fill_by_trickle();
 
-    burst_queues.delete();
-    for (int q = 0; q < QUEUES; q++) burst_queues.push_back(q);
-    burst_length_min = 1;
-    burst_length_max = 8;
+    use_all_queues(1, 8);
     age_limit = 4000;
     set_bursts(1);
     wait_cycles(1000);
@@ -1298,26 +1357,30 @@ module cell_writer_tb;
     refill_mode = REFILL_REQUEST;
   endtask
 
-  // reset_core: core reset alone in mid-traffic, with cells offered from the first cycle after it
+  // reset_core: core reset alone in mid-traffic, with a cell and a refill word offered from the first cycle after it
   task automatic run_reset_core();
-    burst_queues.delete();
-    for (int q = 0; q < QUEUES; q++) burst_queues.push_back(q);
-    burst_length_min = 1;
-    burst_length_max = 8;
+    use_all_queues(1, 8);
+    first_transfers_required = 1;
     set_bursts(1);
     for (int round = 0; round < 4; round++) begin
       wait_cycles(700 + $urandom_range(400));
       progress_report("reset_core");
+      refill_mode = REFILL_CONTINUOUS;
       core_reset_pulse((round == 0) ? 8 : (round == 1) ? 24 : 8 + $urandom_range(20));
       wait_core_ready(400);
+      repeat (8) @(posedge clk_dq);
+      refill_mode = REFILL_REQUEST;
       $display("progress: cycle %0d: core ready again", core_cycle);
     end
 
     // Reset in test mode, where the port acts on the registers without the synchronizer
     wait_cycles(600);
     set_test_mode(1);
+    refill_mode = REFILL_CONTINUOUS;
     core_reset_pulse(10);
     wait_core_ready(400);
+    repeat (8) @(posedge clk_dq);
+    refill_mode = REFILL_REQUEST;
     wait_cycles(300);
     set_test_mode(0);
     wait_cycles(700);
@@ -1326,10 +1389,8 @@ module cell_writer_tb;
 
   // reset_dq: refill reset alone in mid-traffic, with a word offered from the first cycle after it
   task automatic run_reset_dq();
-    burst_queues.delete();
-    for (int q = 0; q < QUEUES; q++) burst_queues.push_back(q);
-    burst_length_min = 1;
-    burst_length_max = 8;
+    use_all_queues(1, 8);
+    first_transfers_required = 1;
     set_bursts(1);
     for (int round = 0; round < 4; round++) begin
       wait_cycles(600 + $urandom_range(400));
@@ -1361,10 +1422,7 @@ module cell_writer_tb;
 
   // reset_close: resets of the two domains close together, and both at once
   task automatic run_reset_close();
-    burst_queues.delete();
-    for (int q = 0; q < QUEUES; q++) burst_queues.push_back(q);
-    burst_length_min = 1;
-    burst_length_max = 8;
+    use_all_queues(1, 8);
     set_bursts(1);
     for (int round = 0; round < 5; round++) begin
       wait_cycles(600 + $urandom_range(300));
@@ -1374,72 +1432,55 @@ module cell_writer_tb;
         0: begin
           // The refill domain enters reset one clk_dq cycle after the core leaves it
           $display("progress: cycle %0d: core reset, then refill reset one clk_dq cycle after it ends", core_cycle);
-          @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(1);
           assert_core_reset();
-          repeat (11) @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(11);
           rst_core_n = 1;
-          @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(1);
           assert_dq_reset();
-          repeat (9) @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(9);
           release_dq_reset();
         end
         1: begin
           $display("progress: cycle %0d: both resets together", core_cycle);
-          @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(1);
           assert_core_reset();
           assert_dq_reset();
-          repeat (10) @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(10);
           rst_core_n = 1;
           release_dq_reset();
         end
         2: begin
           $display("progress: cycle %0d: both resets, refill domain released three cycles first", core_cycle);
-          @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(1);
           assert_core_reset();
           assert_dq_reset();
-          repeat (9) @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(9);
           release_dq_reset();
-          repeat (3) @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(3);
           rst_core_n = 1;
         end
         3: begin
           // The core enters reset one clk_dq cycle after the refill domain leaves it
           $display("progress: cycle %0d: refill reset, then core reset one clk_dq cycle after it ends", core_cycle);
-          @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(1);
           assert_dq_reset();
-          repeat (9) @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(9);
           release_dq_reset();
-          @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(1);
           assert_core_reset();
-          repeat (9) @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(9);
           rst_core_n = 1;
         end
         default: begin
           $display("progress: cycle %0d: core reset inside a refill reset", core_cycle);
-          @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(1);
           assert_dq_reset();
-          repeat (3) @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(3);
           assert_core_reset();
-          repeat (9) @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(9);
           rst_core_n = 1;
-          repeat (2) @(posedge clk_dq);
-          #(0.2ns);
+          after_dq_edges(2);
           release_dq_reset();
         end
       endcase
@@ -1592,6 +1633,9 @@ module cell_writer_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", workload_cycles));
     void'($value$plusargs("corrupt_cell=%d", corrupt_cell));
+    void'($value$plusargs("pool=%d", recycle_pool));
+    void'($value$plusargs("drain_rate=%f", drain_rate));
+    recycle = $test$plusargs("recycle");
     void'($urandom(seed));
     for (int lane = 0; lane < LANES; lane++) begin
       offer_valid[lane] = 0;
@@ -1602,9 +1646,21 @@ module cell_writer_tb;
       level_lower_history[i] = 0;
     end
     model = new(LATENCY_LIMIT, corrupt_cell);
-    build_pointer_pool(test_name == "banks8", test_name == "bank_share");
     watchdog_cycles = (test_name == "workload") ? workload_cycles + 30000 : 60000;
     $display("cell_writer_tb: test %s, seed %0d, clk_core period %.4f ns", test_name, seed, period_ns);
+
+    // Recycle blocks from a small pool, or supply every pointer value once
+    if (recycle) begin
+      if (test_name == "banks8" || test_name == "bank_share" || test_name == "starve") begin
+        fail($sformatf("test %s orders or counts the whole pointer space and cannot recycle blocks", test_name));
+        finish_run();
+      end
+      dequeue = new(model, recycle_pool, drain_rate);
+      $display("cell_writer_tb: blocks recycled from a pool of %0d, read at %.2f cells a clk_dq cycle",
+               dequeue.pool.size(), drain_rate);
+    end else begin
+      build_pointer_pool(test_name == "banks8", test_name == "bank_share");
+    end
 
     initial_reset();
     case (test_name)
@@ -1633,6 +1689,11 @@ module cell_writer_tb;
     quiesce();
     wait_cycles(100);
     model.final_check();
+    if (recycle) begin
+      wait_drained(20000);
+      dequeue.final_check(model.floor_known, model.level());
+    end
+    if (first_transfers_required) check_first_transfers();
     report_model_errors();
     progress_report("end");
     finish_run();

@@ -81,6 +81,7 @@ package cw_reference_model_pkg;
     int block_index[POINTERS];
     bit [3:0] slot_written[POINTERS];
     int stream_position[POINTERS];
+    bit in_writer[POINTERS];
     int stream_length;
     int last_used_position;
     int reset_floor;
@@ -115,6 +116,7 @@ package cw_reference_model_pkg;
         block_index[p] = -1;
         slot_written[p] = '0;
         stream_position[p] = -1;
+        in_writer[p] = 0;
       end
       stream_length = 0;
       last_used_position = -1;
@@ -169,6 +171,14 @@ package cw_reference_model_pkg;
       return states[key].cells.size();
     endfunction
 
+    // Look up a queue's cell by its place in queue order
+    function bit cell_at(int queue, int index, output cell_t entry);
+      int key = key_of(queue);
+      if (!states.exists(key) || index >= states[key].cells.size()) return 0;
+      entry = states[key].cells[index];
+      return 1;
+    endfunction
+
     // Start a new epoch when the core reset ends
     function void core_reset();
       epoch++;
@@ -181,6 +191,9 @@ package cw_reference_model_pkg;
       after_reset = 1;
       used_since_reset = 0;
       age_reported = 0;
+
+      // The writer now holds no pointer, so every block may come again
+      for (int p = 0; p < POINTERS; p++) in_writer[p] = 0;
     endfunction
 
     // Words before this point were discarded by the core reset
@@ -198,9 +211,10 @@ package cw_reference_model_pkg;
     function void supply(logic [63:0] word);
       for (int k = 0; k < 4; k++) begin
         int pointer = int'(word[k*16 +: 16]);
-        if (stream_position[pointer] >= 0) begin
-          error($sformatf("testbench supplied block %04h twice", pointer));
+        if (in_writer[pointer]) begin
+          error($sformatf("testbench supplied block %04h again while the writer still held it", pointer));
         end
+        in_writer[pointer] = 1;
         stream_position[pointer] = stream_length;
         stream_length++;
       end
@@ -281,8 +295,11 @@ package cw_reference_model_pkg;
         end else if (stream_position[pointer] < 0) begin
           error($sformatf("cycle %0d: link record on lane %0d names block %04h, which never came on fr_ptr",
                           cycle, records[r].lane, pointer));
-        end else if (block_key[pointer] >= 0) begin
-          error($sformatf("cycle %0d: link record on lane %0d hands out block %04h a second time",
+        end else if (!in_writer[pointer] && block_key[pointer] >= 0) begin
+          error($sformatf("cycle %0d: link record on lane %0d hands out block %04h a second time, with no transfer on fr_ptr since queue %0d took it",
+                          cycle, records[r].lane, pointer, states[block_key[pointer]].queue));
+        end else if (!in_writer[pointer]) begin
+          error($sformatf("cycle %0d: link record on lane %0d names block %04h, which a core reset discarded",
                           cycle, records[r].lane, pointer));
         end else begin
           positions.push_back(stream_position[pointer]);
@@ -371,11 +388,14 @@ package cw_reference_model_pkg;
       state.blocks.push_back(record.next);
       block_key[record.next] = key_of(record.queue);
       block_index[record.next] = index;
+      slot_written[record.next] = '0;
+      in_writer[record.next] = 0;
       used_pointers++;
       used_since_reset++;
     endfunction
 
     // Check a bank write, or keep it until its block is linked
+    // A block that came on fr_ptr again belongs to the link record still to come, not to its last queue.
     function void bank_write(write_t write);
       int block = {write.address, write.bank[3:2]};
       if (stream_position[block] < 0) begin
@@ -383,7 +403,7 @@ package cw_reference_model_pkg;
                         write.cycle, write.bank, write.address, block));
         return;
       end
-      if (block_key[block] < 0) begin
+      if (block_key[block] < 0 || in_writer[block]) begin
         unresolved.push_back(write);
         return;
       end
@@ -395,7 +415,7 @@ package cw_reference_model_pkg;
       unresolved.delete();
       foreach (waiting[w]) begin
         int block = {waiting[w].address, waiting[w].bank[3:2]};
-        if (block_key[block] < 0) unresolved.push_back(waiting[w]);
+        if (block_key[block] < 0 || in_writer[block]) unresolved.push_back(waiting[w]);
         else check_write(waiting[w]);
       end
     endfunction

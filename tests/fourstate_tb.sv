@@ -18,37 +18,12 @@ module fourstate_tb;
 
   // Design ports
   // Inputs are driven from time 0 and every register of the design starts unknown.
-  logic          clk_core = 0;
-  logic          clk_dq = 0;
-  logic          rst_core_n = 0;
-  logic          rst_dq_n = 0;
-  logic [7:0]    arr_valid = '0;
-  logic [7:0]    arr_ready;
-  logic [63:0]   arr_queue = '0;
-  logic [7:0]    arr_sop = '0;
-  logic [7:0]    arr_eop = '0;
-  logic [511:0]  arr_desc = '0;
-  logic [15:0]   bw_valid;
-  logic [223:0]  bw_addr;
-  logic [15:0]   bw_sop;
-  logic [15:0]   bw_eop;
-  logic [1023:0] bw_desc;
-  logic [7:0]    lw_valid;
-  logic [63:0]   lw_queue;
-  logic [127:0]  lw_prev;
-  logic [127:0]  lw_next;
-  logic [127:0]  lw_head;
-  logic [87:0]   lw_count;
-  logic          fr_valid = 0;
-  logic          fr_ready;
-  logic [63:0]   fr_ptr = '0;
-  logic          fr_request;
-  logic          scan_en = 0;
-  logic          test_mode = 0;
-  logic [15:0]   scan_in = '0;
-  logic [15:0]   scan_out;
+  logic rst_core_n = 0;
+  logic rst_dq_n = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
 
-  cell_writer dut (.*);
+  `include "cell_writer_ports.svh"
 
   // Results
   int failures = 0;

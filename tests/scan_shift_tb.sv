@@ -11,37 +11,12 @@ module scan_shift_tb;
   localparam int ERRORS_PRINTED = 5;
 
   // Design ports
-  logic          clk_core = 0;
-  logic          clk_dq = 0;
-  logic          rst_core_n = 1;
-  logic          rst_dq_n = 1;
-  logic [7:0]    arr_valid = '0;
-  logic [7:0]    arr_ready;
-  logic [63:0]   arr_queue = '0;
-  logic [7:0]    arr_sop = '0;
-  logic [7:0]    arr_eop = '0;
-  logic [511:0]  arr_desc = '0;
-  logic [15:0]   bw_valid;
-  logic [223:0]  bw_addr;
-  logic [15:0]   bw_sop;
-  logic [15:0]   bw_eop;
-  logic [1023:0] bw_desc;
-  logic [7:0]    lw_valid;
-  logic [63:0]   lw_queue;
-  logic [127:0]  lw_prev;
-  logic [127:0]  lw_next;
-  logic [127:0]  lw_head;
-  logic [87:0]   lw_count;
-  logic          fr_valid = 0;
-  logic          fr_ready;
-  logic [63:0]   fr_ptr = '0;
-  logic          fr_request;
-  logic          scan_en = 1;
-  logic          test_mode = 1;
-  logic [15:0]   scan_in = '0;
-  logic [15:0]   scan_out;
+  logic rst_core_n = 1;
+  logic rst_dq_n = 1;
+  logic scan_en = 1;
+  logic test_mode = 1;
 
-  cell_writer dut (.*);
+  `include "cell_writer_ports.svh"
 
   // Chain description and results
   int length [CHAINS];
