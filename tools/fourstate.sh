@@ -34,7 +34,7 @@ simulate() {
     [ -f "$file" ] || fail "$name: no source $file"
   done < "$name.f"
   echo "four-state: $name"
-  poppy sim -f "$name.f" --top fourstate_tb -nospecify --timescale 1ns/1ps --threads "$threads" \
+  poppy sim -f "$name.f" -I "$root/tb" --top fourstate_tb -nospecify --timescale 1ns/1ps --threads "$threads" \
     2>&1 | tee "$name.log" | grep --line-buffered -vE 'warning:'
   local status=${PIPESTATUS[0]}
   local closing

@@ -51,7 +51,7 @@ done < files.f
 # Shift through every chain, from unknown flops
 echo "scan shift: simulating $(grep -c '_ASAP7_75t_' netlist.v) instances in four states"
 # shellcheck disable=SC2046
-poppy sim -f files.f --top scan_shift_tb -nospecify --timescale 1ns/1ps --threads "$threads" $(cat chains.args) \
+poppy sim -f files.f -I "$root/tb" --top scan_shift_tb -nospecify --timescale 1ns/1ps --threads "$threads" $(cat chains.args) \
   2>&1 | tee simulation.log | grep --line-buffered -vE 'warning:'
 status=${PIPESTATUS[0]}
 closing=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' simulation.log | tail -1)
