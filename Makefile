@@ -27,6 +27,7 @@ help:
 	@echo "make eco              the timing ECO of the routed base to 935 MHz"
 	@echo "make handoff          hand-off views of the base revision (eco-handoff: of the ECO)"
 	@echo "make floorplan-picture  floorplan picture of the routed base for the documents"
+	@echo "make mutant-proof     proof that the surviving mutant changes no output (outside CI)"
 
 # Lint the RTL
 lint:

@@ -851,8 +851,10 @@ compares the ports against a reference model. Its twelve runs pass on commit
 ``bcab52b`` in about 8 s together, with 7.409 cells a cycle in workload, 8.000
 in banks8 and at most 8 cycles from lane to bank write. The runs and the faults
 that each one covers are listed in the design review. The sign-off source
-checks (lock, design, bench, coverage and mutants) pass, and mutant testing
-leaves 5 survivors within its bars.
+checks (lock, design, bench, coverage and mutants) pass. Mutant testing
+catches 29 of 30 mutants and all 20 control mutants. The one survivor, a
+stuck choice of the oldest write-back entry in tail bank 6, is proved to
+change no output (run record Mutant 17: the oldest entry of a full bank).
 
 Block recycling
 ~~~~~~~~~~~~~~~
