@@ -19,7 +19,7 @@ FOURSTATE_NETLISTS ?= $(FLOW_BUILD)/synth.v $(CHECKS_NETLIST)
 CHECKS_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef fakeregfile_128x64.lef)
 
-.PHONY: checks equivalence scan-shift four-state check-targets
+.PHONY: checks equivalence scan-shift four-state check-targets mutant-proof
 
 checks: equivalence scan-shift four-state check-targets
 
@@ -54,3 +54,9 @@ check-targets: $(CHECKS_NETLIST) $(CHECKS_BUILD)/clock_tree_slow.txt $(CHECKS_BU
 	python3 scripts/check_targets.py --netlist $(CHECKS_NETLIST) --floorplan-def $(CHECKS_FLOORPLAN_DEF) \
 	  --def $(CHECKS_DEF) --clock-tree $(CHECKS_BUILD)/clock_tree_slow.txt --clock-tree $(CHECKS_BUILD)/clock_tree_fast.txt \
 	  --clock clk_core --clock clk_dq $(addprefix --lef ,$(CHECKS_LEF))
+
+# Prove the surviving mutant and the control mutant of the tail-state engine
+# The survivor must be proved equal and the control must differ; outside CI.
+mutant-proof:
+	tools/mutant_proof.sh tests/cases/mutant-17-oldest-entry.patch $(CHECKS_BUILD)/mutant_17
+	! tools/mutant_proof.sh tests/cases/mutant-17-control-last-entry.patch $(CHECKS_BUILD)/mutant_control
