@@ -30,3 +30,20 @@ if {[llength $sram_clock_pins] != 20} {
   error "cts: expected 20 SRAM clock pins, found [llength $sram_clock_pins]"
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins detached until the register tree is built"
+
+# Hold the port buffers
+# Timing repair behind the tree may rebuild logic onto the net between a
+# port and its buffer, which leaves the port without a buffer, so each such
+# net is kept as it is from here on. The scan ports meet their chains' end
+# registers directly and the scan reorder joins them again, so only nets
+# whose one cell pin is a buffer's are held.
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  $net setDoNotTouch 1
+  incr held
+}
+puts "cts: $held port nets held"
