@@ -65,8 +65,9 @@ floorplan-picture: $(FLOW_BUILD)/final.def
 
 # Rebuild both revisions to GDS, run the own checks on each final layout and sign off both
 # Every step runs whatever failed before it, as far as its inputs exist, and
-# the target fails at the end with the list of failed steps. The base
-# revision's sign-off runs beside the ECO round, which needs few cores.
+# the target fails at the end with the list of failed steps. Each revision's
+# sign-off run starts as soon as its layout is built, so the two runs and the
+# ECO round go side by side.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 BASE_CHECKS = CHECKS_DB=$(FLOW_BUILD)/final.odb CHECKS_DEF=$(FLOW_BUILD)/final.def CHECKS_SPEF=$(FLOW_BUILD)/final.spef \
@@ -77,20 +78,21 @@ ECO_CHECKS = CHECKS_BUILD=$(BUILD)/checks_eco CHECKS_DB=$(ECO_BUILD)/final.odb C
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); failed=""; \
 	step() { name=$$1; shift; echo "signoff: step $$name"; "$$@" && return 0; failed="$$failed $$name"; echo "signoff: step $$name failed"; return 1; }; \
-	base_run=""; eco_built=""; \
+	run() { echo "signoff: sign-off run of $$1"; signoff run $$2 -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$1 $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_OUT)/$$1.log 2>&1; }; \
+	base_run=""; eco_run=""; \
 	if step base-build $(MAKE) final handoff; then \
-	  signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cell_writer $(SIGNOFF_ARGS) \
-	    > $(SIGNOFF_OUT)/cell_writer.log 2>&1 & base_run=$$!; \
+	  run cell_writer $(CONFIG) & base_run=$$!; \
 	  step base-checks $(MAKE) -k checks $(BASE_CHECKS) || :; \
 	fi; \
-	if step eco-build $(MAKE) eco eco-handoff; then eco_built=1; step eco-checks $(MAKE) -k checks $(ECO_CHECKS) || :; fi; \
-	if [ -n "$$base_run" ]; then \
-	  wait $$base_run || failed="$$failed base-signoff"; tail -3 $(SIGNOFF_OUT)/cell_writer.log; \
-	else failed="$$failed base-signoff"; fi; \
-	if [ -n "$$eco_built" ]; then \
-	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cell_writer_eco $(SIGNOFF_ARGS) \
-	    > $(SIGNOFF_OUT)/cell_writer_eco.log 2>&1 || failed="$$failed eco-signoff"; \
-	  tail -3 $(SIGNOFF_OUT)/cell_writer_eco.log; \
-	else failed="$$failed eco-signoff"; fi; \
+	if step eco-build $(MAKE) eco eco-handoff; then \
+	  run cell_writer_eco $(ECO_CONFIG) & eco_run=$$!; \
+	  step eco-checks $(MAKE) -k checks $(ECO_CHECKS) || :; \
+	fi; \
+	for pair in "base-signoff:$$base_run:cell_writer" "eco-signoff:$$eco_run:cell_writer_eco"; do \
+	  IFS=: read -r name pid log <<< "$$pair"; \
+	  if [ -z "$$pid" ]; then failed="$$failed $$name"; continue; fi; \
+	  wait $$pid || failed="$$failed $$name"; tail -3 $(SIGNOFF_OUT)/$$log.log; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "signoff: both revisions built, checked and signed off"
