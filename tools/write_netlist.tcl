@@ -7,6 +7,9 @@ if {[info exists ::env(CHECKS_DROP_PORTS)]} {
   set dropped 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[string match $::env(CHECKS_DROP_PORTS) [$bterm getName]]} {
+      # Free the port's net first: the layout holds the nets of buffered ports.
+      set net [$bterm getNet]
+      if {$net ne "NULL"} { $net setDoNotTouch 0 }
       odb::dbBTerm_destroy $bterm
       incr dropped
     }
