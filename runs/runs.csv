@@ -10,14 +10,23 @@ final-02,2026-12-20,dd8a8f8cab15,final,1111,14.8,0,-0.3,30,0,,,die resized to 14
 final-03,2026-12-20,dd8a8f8cab15,final,1111,24.2,0,0.4,26,0,16558,98404,tree bounded by -max_skew 25; register clock spread 28.6 ps slow; sign-off slack passed with hold +0.1 ps at FF on an arr_* input path
 final-04,2026-12-20,dd8a8f8cab15,final,1111,15.0,0,4.8,27,0,16677,99748,layout-only -10 ps minimum input delay; register clock spread 57.8 ps slow from the SRAM clock buffer loading a BUFx2 of the tree
 final-05,2026-12-20,dd8a8f8cab15,final,1111,19.7,0,8.6,26,0,16693,99870,SRAM clocks on two-buffer branches; register clock spread 29.5 ps slow and 21.8 ps fast; hold +16.8 ps slow; 6903 hold buffers
-final-06,2026-12-20,dd8a8f8cab15,final,1111,6.5,0,5.9,34,0,16670,99800,SRAM clocks on three-buffer branches from three levels above the leaf; clock pins 315.8-362.7 ps at SS with macros; register late spread 25.0 ps SS and 21.5 ps FF; 6866 hold buffers; sign-off slack, electrical and clocks passed (setup +13.3 ps SS, hold +7.8 ps FF, skew 24.7 ps)
+final-06,2026-12-20,dd8a8f8cab15,final,1111,6.5,0,5.9,34,0,16670,99800,"SRAM clocks on three-buffer branches from three levels above the leaf; clock pins 315.8-362.7 ps at SS with macros; register late spread 25.0 ps SS and 21.5 ps FF; 6866 hold buffers; sign-off slack, electrical and clocks passed (setup +13.3 ps SS, hold +7.8 ps FF, skew 24.7 ps)"
 place-01,2026-12-19,21719e0f (RTL hash),place,1111,0.0,0,-7.1,62,,17548,108232,placement estimate; -17.6 ps WNS and -126.7 ps TNS at 1069.5 ps; depth 2
-signoff-01,2026-12-20,bcab52b,signoff,1111,,,,,0,,98404,whole sign-off on final-03 (97 min): ir failed (VDD 6.34%, VSS 5.59%); sdc failed on a stale 1.0695 ns target; record had no row; 26 checks passed and 5 had nothing to judge
+signoff-01,2026-12-20,bcab52b,signoff,1111,,,,,0,,98404,"whole sign-off on final-03 (97 min): ir failed (VDD 6.34%, VSS 5.59%); sdc failed on a stale 1.0695 ns target; record had no row; 26 checks passed and 5 had nothing to judge"
 final-07,2026-12-20,6d257a0,final,1111,19.7,0,8.9,178,0,16733,100640,dense M5 M6 and M7 straps over the tail banks; 49 M7 reservation stripes (33.8%); clk_core spread with macros 57.7 ps at the tree stage; SLVT 2.7%
 eco-01,2026-12-20,533b46f,eco,1069.5,3.6,0,8.9,,0,,100978,timing round on final-07: 118 cells resized and 338 buffers added (0.43% of instances); 933 nets routed again; base at 1069.5 ps was -20.6 ps on 12 endpoints
 cts-04,2026-12-20,74e8c1a (trial copy),cts,1111,2.8,0,,,,,,trial not committed: SRAM branches that clocked their macro after the latest register lost their middle buffer; clk_core spread with macros 57.7 -> 41.2 ps at the tree stage; registers alone 40.5 ps by the same measure
 signoff-02,2026-12-20,6d257a0,signoff,1111,23.3,0,6.7,,0,15209,100640,whole sign-off on final-07 (90 min): 27 checks passed; ir met its limit (1.45% VDD 1.42% VSS) and failed only on two stale pending rows; record wrote its first rows
 eco-02,2026-12-20,b288201,eco,1069.5,4.8,0,8.9,,0,,100978,round again with the base's 33.3 ps setup uncertainty: 127 cells resized and 338 buffers added (0.44%); 959 nets routed again
-signoff-eco-01,2026-12-20,533b46f,signoff,1069.5,3.7,0,8.6,,0,15236,100978,whole sign-off of eco-01 (87 min): 28 checks passed; sdc failed on 32.1 ps of setup uncertainty against the limit's 33.3 ps; frozen passed with 0 changes to ports, logic, clock tree, pins and outline
-signoff-03,2026-12-20,6d257a0,signoff,1111,23.3,0,6.7,,0,15209,100640,whole sign-off on final-07 again (95 min): SIGNOFF PASS, 29 checks passed, 5 not applicable; record matched signoff-02
-signoff-eco-02,2026-12-20,b288201,signoff,1069.5,0.95,0,8.6,,0,15236,100978,whole sign-off of eco-02 (89 min): SIGNOFF PASS, 29 checks passed, 5 not applicable; frozen 0 changes; 0.44% of instances touched
+signoff-eco-01,2026-12-20,533b46f,signoff,1069.5,3.7,0,8.6,,0,15236,100978,"whole sign-off of eco-01 (87 min): 28 checks passed; sdc failed on 32.1 ps of setup uncertainty against the limit's 33.3 ps; frozen passed with 0 changes to ports, logic, clock tree, pins and outline"
+signoff-03,2026-12-20,6d257a0,signoff,1111,23.3,0,6.7,,0,15209,100640,"whole sign-off on final-07 again (95 min): SIGNOFF PASS, 29 checks passed, 5 not applicable; record matched signoff-02"
+signoff-eco-02,2026-12-20,b288201,signoff,1069.5,0.95,0,8.6,,0,15236,100978,"whole sign-off of eco-02 (89 min): SIGNOFF PASS, 29 checks passed, 5 not applicable; frozen 0 changes; 0.44% of instances touched"
+cts-05,2026-12-20,de4a247 (trial1),final,1111,18.98,0,8.83,178,0,,,SRAM branches chosen by timed arrival; skew at SS clk_core 45.1 -> 33.1 ps and clk_dq 46.9 -> 14.5 ps (final database with parasitics); 5493 hold buffers (6141 before)
+final-08,2026-12-20,9aa1ef5 (trial B),final,1111,17.06,0,9.52,28,0,,,M6 straps over the tail banks every 3.072 um; 178 -> 28 gcell edges over capacity; drop 1.52% -> 1.49% (estimate); 0.16 um straps at 1.536 um gave 55 edges and 1.86%
+eco-03a,2026-12-20,trial1 round,eco,1069.5,3.43,0,8.83,,0,,,both corners in one session: start -17.28 ps and -367.4 ps TNS; two passes; 153 resized; no buffer with -hold_missed_only
+eco-03b,2026-12-20,trial1 round,eco,1069.5,7.09,0,8.83,,0,,,one corner a session with free test pins: start -17.28 ps and -371.4 ps TNS; one pass; 152 resized; sign-off slack check +9.39 ps setup and +8.0 ps hold
+eco-03c,2026-12-20,13afc65 (working tree),eco,1069.5,10.23,0,9.52,,0,16644,,one corner a session with held test pins: start -22.29 ps and -813.19 ps TNS; two passes (routed +5.23 then +10.51 ps in the round); 326 resized and 6 moved (0.31%); no buffer
+signoff-04,2026-12-20,13afc65 (working tree),signoff,1111,,,,,,,,make signoff with a miss present (lock only and a missing floorplan DEF): every step ran and the target failed at the end with base-checks and eco-checks
+handoff-01,2026-12-20,bf15561 (working tree),handoff,1111,19.7,0,8.9,,,,,hand-off views read back: M7 opened in the abstract (49 stripes); four stand-alone SDC within 0.001 ps of the committed constraints; ECO views not run
+mutant-01,2026-12-20,bf15561,mutants,,,,,,,,,survivor 17 (oldest entry of tail bank 6) proved equal by the model checker in 216 s; the equivalence checker gave no answer in 600 s; the control mutant differs
+signoff-05,2026-12-20,2c1b0b8 (clean clone),signoff,1111,21.3,0,8.5,,0,15120,,first clean make signoff: base SIGNOFF FAIL on electrical only (arr_queue[57] without its buffer); 27 checks passed; every own check passed on both layouts; ECO run stopped
