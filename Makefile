@@ -65,9 +65,10 @@ floorplan-picture: $(FLOW_BUILD)/final.def
 
 # Rebuild both revisions to GDS, run the own checks on each final layout and sign off both
 # Every step runs whatever failed before it, as far as its inputs exist, and
-# the target fails at the end with the list of failed steps. Each revision's
-# sign-off run starts as soon as its layout is built, so the two runs and the
-# ECO round go side by side.
+# the target fails at the end with the list of failed steps. The base
+# revision's sign-off run goes beside the ECO round and the checks. The two
+# sign-off runs go one after the other, because side by side they took more
+# than the machine's 47 GB and one of them was stopped.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 BASE_CHECKS = CHECKS_DB=$(FLOW_BUILD)/final.odb CHECKS_DEF=$(FLOW_BUILD)/final.def CHECKS_SPEF=$(FLOW_BUILD)/final.spef \
@@ -76,7 +77,7 @@ ECO_CHECKS = CHECKS_BUILD=$(BUILD)/checks_eco CHECKS_DB=$(ECO_BUILD)/final.odb C
   CHECKS_SPEF=$(ECO_BUILD)/final.spef CHECKS_SDC=$(ECO_SDC) CHECKS_CHAINS=$(FLOW_BUILD)/scan_chains.tsv
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); failed=""; \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.status; failed=""; \
 	step() { name=$$1; shift; echo "signoff: step $$name"; "$$@" && return 0; failed="$$failed $$name"; echo "signoff: step $$name failed"; return 1; }; \
 	run() { echo "signoff: sign-off run of $$1"; signoff run $$2 -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$1 $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_OUT)/$$1.log 2>&1; }; \
@@ -86,13 +87,15 @@ signoff:
 	  step base-checks $(MAKE) -k checks $(BASE_CHECKS) || :; \
 	fi; \
 	if step eco-build $(MAKE) eco eco-handoff; then \
-	  run cell_writer_eco $(ECO_CONFIG) & eco_run=$$!; \
 	  step eco-checks $(MAKE) -k checks $(ECO_CHECKS) || :; \
+	  if [ -n "$$base_run" ]; then wait $$base_run && status=0 || status=$$?; echo $$status > $(SIGNOFF_OUT)/cell_writer.status; fi; \
+	  run cell_writer_eco $(ECO_CONFIG) & eco_run=$$!; \
 	fi; \
 	for pair in "base-signoff:$$base_run:cell_writer" "eco-signoff:$$eco_run:cell_writer_eco"; do \
 	  IFS=: read -r name pid log <<< "$$pair"; \
 	  if [ -z "$$pid" ]; then failed="$$failed $$name"; continue; fi; \
-	  wait $$pid || failed="$$failed $$name"; tail -3 $(SIGNOFF_OUT)/$$log.log; \
+	  if [ -f $(SIGNOFF_OUT)/$$log.status ]; then status=$$(cat $(SIGNOFF_OUT)/$$log.status); else wait $$pid && status=0 || status=$$?; fi; \
+	  [ "$$status" = 0 ] || failed="$$failed $$name"; tail -3 $(SIGNOFF_OUT)/$$log.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "signoff: both revisions built, checked and signed off"
