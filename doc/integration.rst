@@ -153,9 +153,10 @@ The block's supply pins are its M9 straps, ``VDD`` and ``VSS``. Its static drop,
 measured from those pins, is within 2.5% of the supply on each rail. The drop of
 your grid from the bumps to the block's pins adds to it, so your share is your
 chip's budget less 2.5%. With a chip budget of 5% on each rail, for example, the
-top's grid may drop at most 2.5% at the block's pins. The sign-off run of the
-workload gives 98.2 mW for the base revision, with 1.5 mW for each of its ten
-SRAM macros (run signoff-03, estimate).
+top's grid may drop at most 2.5% at the block's pins. The sign-off runs of the
+workload give 98.1 mW for the base revision and 101.0 mW for the ECO
+revision, with 1.5 mW for each of the ten SRAM macros, and a drop of 1.52%
+and 1.54% (runs signoff-06 and signoff-eco-03, estimates).
 
 
 Test

@@ -809,11 +809,16 @@ tree of the base. Each ECO round is a script on the routed database that may
 resize, swap Vt within the cap, buffer and move cells locally, touching at most
 4% of the instances over all rounds. Each round is proved equivalent to the
 frozen netlist, signed off again, and recorded with its WNS, TNS and change
-count. ``make eco`` runs the round on the routed base database. The round
-holds every clock net and clock driver, repairs setup and then hold by sizing,
-threshold swaps and buffers, legalizes only the cells it changed and routes
-their nets again. It stops with an error if it touches more than 4% of the
-instances. The table gives the flow's own reports at SS after extraction.
+count. ``make eco`` runs the round on the routed base database in two
+sessions of one corner each, because sign-off times one corner at a time.
+The first holds every clock net and clock driver, repairs setup at SS with the
+test pins held as sign-off holds them, legalizes only the cells it changed,
+routes their nets again and extracts, and repeats this up to three times
+until the routed slack reaches 9 ps. The second mends hold at FF where an end
+misses, and pads no end that already meets. The round stops with an error if
+it touches more than 4% of the instances. The table gives the flow's own
+reports at SS after extraction (run record ECO: one corner a session,
+repaired in routed passes).
 
 .. list-table::
    :header-rows: 1
@@ -835,6 +840,12 @@ instances. The table gives the flow's own reports at SS after extraction.
      - 0
      - 127 cells resized, 338 buffers added, 0.44% of the instances, with
        33.3 ps of setup uncertainty (eco-01 had 32.1 ps)
+   * - eco-04
+     - -4.0
+     - +9.2
+     - 0
+     - 39 cells resized, 7 of them moved, no cell added, 0.04% of the
+       instances, in one pass; no hold miss at FF
 
 
 Verification

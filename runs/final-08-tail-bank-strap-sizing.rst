@@ -43,3 +43,9 @@ where it was and took 150 edges off the overflow, so B was committed. The
 drop figures rest on the fake SRAM views and the specification's 1.5 mW a
 macro, so they are estimates. B routed with no violation and met timing in
 the flow's report (setup +17.06 ps at SS, hold +9.52 ps at FF).
+
+The whole sign-off run of the final base (signoff-06), with held port nets
+and a placement that differs in detail, read 1.52% (10.65 mV), the figure of
+the dense grid in trial1. The strap change therefore left the drop where it
+was, within the scatter between placements, and took the overflow from 178
+to 42 edges in that run.

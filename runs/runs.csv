@@ -30,3 +30,7 @@ signoff-04,2026-12-20,13afc65 (working tree),signoff,1111,,,,,,,,make signoff wi
 handoff-01,2026-12-20,bf15561 (working tree),handoff,1111,19.7,0,8.9,,,,,hand-off views read back: M7 opened in the abstract (49 stripes); four stand-alone SDC within 0.001 ps of the committed constraints; ECO views not run
 mutant-01,2026-12-20,bf15561,mutants,,,,,,,,,survivor 17 (oldest entry of tail bank 6) proved equal by the model checker in 216 s; the equivalence checker gave no answer in 600 s; the control mutant differs
 signoff-05,2026-12-20,2c1b0b8 (clean clone),signoff,1111,21.3,0,8.5,,0,15120,,first clean make signoff: base SIGNOFF FAIL on electrical only (arr_queue[57] without its buffer); 27 checks passed; every own check passed on both layouts; ECO run stopped
+final-09,2026-12-20,b23add7 (clean clone),final,1111,22.82,0,9.56,42,0,15120,99445,base from a clean clone: held port nets; skew at SS clk_core 39.6 ps and clk_dq 15.4 ps; 5099 hold buffers; SLVT 4.0%
+eco-04,2026-12-20,b23add7 (clean clone),eco,1069.5,9.20,0,9.56,,0,15120,99445,round on final-09: start -4.00 ps and -8.12 ps TNS; one pass (routed +9.55 ps in the round); 39 resized and 7 moved (0.04%); no cell added; no hold miss
+signoff-06,2026-12-20,b04d7d9 (clean clone),signoff,1111,31.3,0,8.7,,0,15120,99445,make signoff: base SIGNOFF PASS (28 passed; 58 min); skew 27.7 ps; port skew 15.9 ps; drop 1.52% (estimate); 98.06 mW; every own check passed
+signoff-eco-03,2026-12-20,b04d7d9 (clean clone),signoff,1069.5,15.6,0,8.7,,0,15120,99445,make signoff: ECO SIGNOFF PASS (29 passed; 57 min); frozen 0 changes; goals 4 of 4 with period at most 1.0695 ns; drop 1.54% (estimate); 101.0 mW

@@ -1,33 +1,35 @@
 name,figure,value
+cell_writer,bench_block_uses_min,6
 cell_writer,bench_cells_per_cycle,7.409
 cell_writer,bench_cells_per_cycle_banks8,8
 cell_writer,bench_lane_to_write_cycles,8
-cell_writer,cell_area_um2,15209.1
+cell_writer,cell_area_um2,15119.9
 cell_writer,core_area_um2,32265.4
 cell_writer,die_area_um2,33062.3
 cell_writer,excepted_endpoints,18350
 cell_writer,exceptions,13
-cell_writer,hold_slack_ns,0.006712
+cell_writer,hold_slack_ns,0.008707
 cell_writer,max_delays_ns,5.9
 cell_writer,period_ns,1.111
-cell_writer,power_mw,98.2437
-cell_writer,setup_slack_ns,0.023261
+cell_writer,power_mw,98.0572
+cell_writer,setup_slack_ns,0.031258
 cell_writer,synth_cells,79169
 cell_writer,timed_endpoints,95836
-cell_writer,wire_length_um,978285
+cell_writer,wire_length_um,974850
+cell_writer_eco,bench_block_uses_min,6
 cell_writer_eco,bench_cells_per_cycle,7.419
 cell_writer_eco,bench_cells_per_cycle_banks8,8
 cell_writer_eco,bench_lane_to_write_cycles,8
-cell_writer_eco,cell_area_um2,15235.8
+cell_writer_eco,cell_area_um2,15120.3
 cell_writer_eco,core_area_um2,32265.4
 cell_writer_eco,die_area_um2,33062.3
 cell_writer_eco,excepted_endpoints,18350
 cell_writer_eco,exceptions,13
-cell_writer_eco,hold_slack_ns,0.008626
+cell_writer_eco,hold_slack_ns,0.008708
 cell_writer_eco,max_delays_ns,5.9
 cell_writer_eco,period_ns,1.0695
-cell_writer_eco,power_mw,101.261
-cell_writer_eco,setup_slack_ns,0.000951
+cell_writer_eco,power_mw,101.013
+cell_writer_eco,setup_slack_ns,0.015584
 cell_writer_eco,synth_cells,79169
 cell_writer_eco,timed_endpoints,95836
-cell_writer_eco,wire_length_um,978609
+cell_writer_eco,wire_length_um,974893

@@ -7,93 +7,83 @@ of four-cell blocks, and writes it to one of 16 buffer banks outside the block.
 Queue state lives in eight tail banks, free blocks arrive from the dequeue side
 through an asynchronous prefetch queue in two SRAMs, and a link record leaves
 for every new block. The block is one flat ASAP7 layout with ten SRAM macros,
-built for 900 MHz at SS (0.63 V, 100 C); a timing ECO later takes it to 935 MHz.
+built for 900 MHz at SS (0.63 V, 100 C); a timing ECO takes it to 935 MHz.
 
-![Routed layout of cell_writer](doc/images/cell_writer_routed.png)
+![Floorplan of the routed base revision](doc/images/cell_writer_floorplan.png)
 
-The base revision passes the sign-off command (`SIGNOFF PASS`, run
-`signoff-03`). The ECO revision at 935 MHz passes it too (run
-`signoff-eco-02`). The design as a whole is **not signed off**,
-because the project's own clock skew target is missed, and because both
-passes come from runs on kept copies of the layouts rather than from one
-`make signoff` run from a clean checkout. The table and the pending list below
-give what is met and what is still open.
+Both revisions are signed off. In a clean clone with an empty `build/`,
+`make signoff` rebuilt both revisions from the RTL to GDS at commit `b23add7`.
+After two fixes that touch no layout stage (the equivalence check's netlist
+script, and the sign-off runs one after the other, since side by side they ran
+out of memory), the same command in that clone at commit `b04d7d9` found every
+layout stage up to date, passed every own check on both final layouts and gave
+`SIGNOFF PASS` on both configurations (runs `signoff-06` and `signoff-eco-03`,
+record `runs/signoff-06.rst`). The release runs with the release bars and the
+`v1.0` tag are still to come, and the items under Open below remain.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; their records are in
-`runs/`. Whole sign-off runs `signoff-02` and `signoff-03` judged the base
-layout of run `final-07`, which the committed scripts build from RTL commit
-`bcab52b`, and `signoff-eco-02` the ECO revision of run `eco-02` built on it. Timing, power
-and drop figures that rest on the fake SRAM views, which are typical only and
-abstract, are estimates.
+Every figure comes from that run unless the last column names another.
+Its layout runs are `final-09` (base) and `eco-04` (ECO round), and the run
+records are in `runs/`. Timing, power and drop figures that rest on the fake
+SRAM views, which are typical only and abstract, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core`, base | 900 MHz (1.111 ns), setup at SS with 5% OCV, hold at SS and FF | met: sign-off slack passed in both modes at every corner (36 items), setup +23.3 ps at SS, hold +6.7 ps at FF | signoff-03 |
-| `clk_dq` | 800 MHz (1.25 ns) | met in the same checks | signoff-03 |
-| `clk_core`, ECO | 935 MHz (1.0695 ns) | met: sign-off slack passed in both modes at every corner (36 items), setup +0.95 ps at SS, hold +8.6 ps at FF, 33.3 ps setup uncertainty | signoff-eco-02, eco-02 |
-| ECO changes | at most 4% of instances, sizes, Vt, buffers, local moves | 127 resized, 338 buffers added (0.44%); frozen check passed | eco-02, signoff-eco-02 |
-| Throughput, eight-cell bursts | at least 7.0 cells a cycle | 7.409 base, 7.419 ECO | bench `workload`, signoff-03, signoff-eco-02 |
-| Throughput, eight queues in eight tail banks | 8 cells a cycle | 8.000 | bench `banks8` |
-| Lane to bank write | at most 10 cycles | 8 | bench `banks8` |
+| `clk_core`, base | 900 MHz (1.111 ns), setup at SS with 5% OCV, hold at SS and FF | met: slack passed in both modes at every corner (36 items), setup +31.3 ps at SS, hold +8.7 ps at FF | signoff-06 |
+| `clk_dq` | 800 MHz (1.25 ns) | met in the same checks | signoff-06, signoff-eco-03 |
+| `clk_core`, ECO | 935 MHz (1.0695 ns), 33.3 ps setup uncertainty | met: slack passed in both modes at every corner (36 items), setup +15.6 ps at SS, hold +8.7 ps at FF; the configuration's own goal holds the period to 1.0695 ns | signoff-eco-03 |
+| ECO changes | at most 4% of instances: sizes, Vt, buffers, local moves | 39 cells resized, 7 of them moved, no cell added (0.04%); frozen check passed with no change to ports, logic, clock tree, pins or outline | eco-04, signoff-eco-03 |
+| Throughput, eight-cell bursts | at least 7.0 cells a cycle | 7.409 base, 7.419 ECO | bench `workload`, signoff-06 |
+| Throughput, eight queues in eight tail banks | 8 cells a cycle | 8.000 | bench `banks8`, signoff-06 |
+| Lane to bank write | at most 10 cycles | 8 | bench `banks8`, signoff-06 |
 | Bank queue depth | 1 to 4, nearest 50,000 cells among those that meet throughput | 1 | depth study |
-| Cells | about 50,000 (plan); the limits plan 100,000 with a ceiling of 150,000 synthesized cells | 79,169 after synthesis (79,058 without buffers and ties), 100,640 after layout | depth study, signoff-03, final-07 |
-| Vt mix | SLVT at most 25% of cells, both revisions | 2.7% base, 2.7% ECO | check_targets.py on final-07 and eco-02 |
-| Floorplan | near 1.5:1, 46% starting utilization | 148.608 x 222.480 um (1.497:1), 46.2% | check_targets.py on final-07 |
-| Signal layers | M1 to M7, supply on M8 and M9 | met (sign-off routing) | signoff-03 |
-| M7 reservation | a third of the tracks | 33.8% (784 of 2,322 in 49 stripes) | check_targets.py on final-07 |
-| Static IR drop | at most 2.5% a rail | base 1.45% VDD, 1.42% VSS; ECO 1.50% VDD, 1.47% VSS (estimate) | signoff-03, signoff-eco-02 |
-| Clock skew (plan) | under 40 ps at SS | **57.7 ps** with the SRAM clocks at the tree stage; sign-off's skew between registers 26.1 ps | check_targets.py on final-07, signoff-03 |
-| Scan | full scan, one clock a chain | 18,058 flops on 16 chains; shift simulation passes on every chain of both revisions | scan-shift on final-07 and eco-02 |
-| DRC, LVS | no class of error beyond a stock block's | passed | signoff-03, signoff-eco-02 |
-| Equivalence | netlists equal to the RTL | passed (equiv, rtl); placed netlist proved in CI; ECO netlist proved | signoff-03, signoff-eco-02, CI |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 96.7% of mutants, every control mutant; one survivor, which changes no output | signoff-03 |
+| Cells | about 50,000 (plan); the limits plan 100,000 | 79,169 after synthesis, 99,445 after layout | signoff-06, check_targets.py |
+| Outline | 33,000 to 33,100 um2, near 1.5:1, 46% starting utilization | 148.608 x 222.480 um (33,062 um2, 1.497:1), 46.2% | signoff-06 (goals), check_targets.py |
+| Vt mix | SLVT at most 25% of cells, both revisions | 4.0% base, 4.0% ECO | check_targets.py |
+| Signal layers | M1 to M7, supply on M8 and M9 | met | signoff-06 (routing) |
+| M7 reservation | a third of the tracks | 33.8% (784 of 2,322 in 49 stripes), open in the hand-off LEF | check_targets.py, hand-off read-back |
+| Static IR drop | at most 2.5% a rail | base 1.52% (10.65 mV), ECO 1.54% (10.81 mV) (estimate) | signoff-06, signoff-eco-03 |
+| Clock skew | under 40 ps at SS on each clock, registers and SRAM clock pins, final database with parasitics | `clk_core` 39.6 ps (its early spread; 21.8 ps at FF), `clk_dq` 15.4 ps, the same in both revisions; sign-off's skew between registers 27.7 ps | check_targets.py, signoff-06 |
+| Scan | full scan, one clock a chain | 18,058 flops on 16 chains; the shift simulation passes on every chain of both revisions | scan-shift |
+| DRC, LVS | no class of error beyond a stock block's | passed | signoff-06, signoff-eco-03 |
+| Equivalence | netlists equal to the RTL | passed (equiv, rtl); both final netlists proved by the own check | signoff-06, signoff-eco-03, equivalence |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 20 of 20; the survivor is proved to change no output | signoff-06, mutant-01 |
 
 ## Status
 
-The RTL is frozen at commit `bcab52b` (bank queue depth 1). From here on an
-RTL change needs a reason from a report, a review or a failing test. The
-floorplan outline is fixed at 148.608 x 222.480 um with a core margin of
-1.08 um.
+The RTL is frozen at commit `bcab52b` (bank queue depth 1), and the outline
+at 148.608 x 222.480 um with a core margin of 1.08 um. Four layout changes
+led to this sign-off, each with its run record: the SRAM clock branches are
+chosen by their timed arrival (cts-05), the M6 straps over the tail banks are
+half as dense (final-08; 178 gcell edges over capacity at global route before,
+42 in final-09), the net between each port and its buffer is held from the
+tree stage on (signoff-05), and the ECO round runs in one-corner sessions and
+pads no hold end that already meets (eco-03). The skew of `clk_core` meets
+its 40 ps target by only 0.4 ps.
 
-Whole sign-off run `signoff-03` (record `runs/signoff-03.rst`) gave
-`SIGNOFF PASS` on the base revision: 29 checks passed, and frozen, antenna,
-rebuilt, levels and faults had nothing to judge. Its `drc` check ran the deck
-on 69 of the die's 345 windows, as the tool does by default, and ASAP7's `lvs`
-traces metal to pins without a device deck. The run before it, `signoff-02`,
-failed only on the pending rows of the drop that the new power grid had
-cured.
+`make signoff` builds both revisions, runs the own checks on each final
+layout and both sign-off runs, and fails only at the end with the list of
+failed steps (record signoff-04). The two sign-off runs go one after the
+other, because side by side they took more than the machine's 47 GB.
 
-The ECO revision (`make eco`, record `runs/eco-01-timing-round.rst`) is a
-script on the routed base database that resizes, swaps Vt and buffers with
-the clock tree held. Its second round, `eco-02`, touched 0.44% of the
-instances, and whole run `signoff-eco-02` gave `SIGNOFF PASS` with 29 checks
-passed, among them `frozen` with no change to ports, logic, clock tree, pins
-or outline. The first ECO sign-off run failed `sdc` only, because 3% of the
-ECO period (32.1 ps) is below the limit's 33.3 ps of setup uncertainty, which
-the ECO's constraints now keep. Its setup margin at sign-off is +0.95 ps.
-Hand-off views of both revisions are built by `make handoff eco-handoff`.
+Open:
 
-The project's own checks that miss a target stand in `signoff/pending` under
-keys without a colon. The clock skew aim of 40 ps, counted over every clock
-pin with the SRAMs, is missed with 57.7 ps. Two branch designs for the SRAM
-clocks (runs final-05 and final-06) and a trial that shortens late branches
-(run cts-04, 41.2 ps, not committed) have not met it, and by the same measure
-the registers alone spread 40.5 ps.
-
-Open beyond the pending list:
-
+- The release runs (`signoff run --release` on both configurations) and the
+  `v1.0` tag.
+- Sign-off's `drc` judges a sample of the die's 10 um windows, as the tool
+  does by default, and ASAP7 has no LVS device deck, so `lvs` traces metal to
+  the cells' pins. SRAM figures are estimates on fake views.
 - The protocol models were written alongside the RTL, not before it.
-- The testbench supplies every block pointer once and never recycles blocks,
-  so the dequeue side's obligation to keep a queue's last block is covered
-  by the link-record model alone.
-- The ECO round's hold repair, run with both corners in one session, adds
-  338 buffers where the fast corner alone reads no miss; the cause was not
-  traced.
 - The cell count after layout is about twice the plan's 50,000 (the router
   crossbar, the write-back buffer and the queue enable table with its eight
   write and lookup ports).
+- `duplicates` still lists shape-alike runs in the RTL, the Murphi models and
+  the report scripts, and the setup lines shared by the three simulation and
+  proof scripts; the port lists, scan queries and library reading are shared.
+- The fresh-pointer forms of the `reset_core`, `reset_dq` and `mixed` runs
+  left CI when those runs took on block recycling (the bench allows twelve
+  runs); `reset_close` still resets with fresh pointers.
 
 ## Working with the repository
 
@@ -105,7 +95,8 @@ You need these tools on the path:
   names, with their versions and the step each one runs. Everything that names
   them lives in `tools/`.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
-  Verilator, KLayout, and rumur (Debian package) for the protocol models.
+  Verilator, KLayout, SymbiYosys, and rumur (Debian package) for the protocol
+  models.
 
 | Command | What it does |
 |---|---|
@@ -115,8 +106,10 @@ You need these tools on the path:
 | `make synth floorplan place cts route final` | The layout flow, stage by stage; a stage runs again only when its inputs' content changes |
 | `make checks` | Equivalence, scan shift through every chain, four-state reset simulation, and the targets that sign-off does not measure |
 | `make eco` | The timing ECO of the routed base to 935 MHz, to GDS, under `build/eco/` |
-| `make handoff`, `make eco-handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each revision under `build/handoff/` |
-| `make signoff` | Both revisions to GDS, the own checks on each, then a whole sign-off run of each |
+| `make handoff`, `make eco-handoff` | GDS, LEF, Liberty and SPEF by corner, netlist and stand-alone SDC by mode and corner of each revision under `build/handoff/`, read back against the outline and port budgets |
+| `make signoff` | Both revisions to GDS, the own checks on each, and a whole sign-off run of each (about 2 hours) |
+| `make mutant-proof` | The proof that the surviving mutant changes no output (outside CI) |
+| `make floorplan-picture` | The floorplan picture above, from the routed base |
 
 `build/` holds every result and is never committed. The design is flat, so no
 separate flat timing across a hierarchy is needed: sign-off's timing is already
@@ -125,13 +118,13 @@ flat.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `rtl/macros/` has the SRAM behavioural models |
-| `tb/`, `tests/` | Testbench and reference model; small benches for the own checks |
+| `tb/`, `tests/` | Testbench, reference model and dequeue-side model; small benches for the own checks; `tests/cases/` holds the mutant patches |
 | `model/` | Murphi models of the tail-state pipeline and the link records |
 | `constraints/` | SDC for the functional and scan shift modes, and the ECO revision's functional period |
-| `eco/` | The timing ECO round script and the ECO revision's design description |
-| `flow/` | Floorplan, power grid, scan, clock tree and report scripts, and the flow settings |
+| `eco/` | The timing ECO round script, its settings and the ECO revision's design description |
+| `flow/` | Floorplan, power grid, scan, clock tree, hand-off and report scripts, and the flow settings |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations of both revisions and their shared settings, the specification's locked limits, and the pending list |
-| `scripts/` | Own checks and the depth study |
+| `scripts/` | Own checks, the views' read-back, the floorplan picture and the depth study |
 | `doc/` | Specification, interface specification, integration notes, design review, protocol models |
-| `runs/` | Table of runs (`runs/runs.csv`) and a record of each deciding run |
+| `runs/` | Table of runs (`runs/runs.csv`), sign-off figures (`runs/signoff.csv`) and a record of each deciding run |
