@@ -94,9 +94,10 @@ broken variant named there fails as it should.
      - Timing at SS. Placed, the first full RTL had 0 ps at 1.111 ns and
        -17.6 ps at 1.0695 ns. Routed, run final-07 had -20.6 ps at 1.0695 ns
        on 12 endpoints, and the ECO mended it by sizing, Vt swaps and buffers
-       alone (run record ECO: first timing round to 935 MHz). Sign-off slack
-       passed at 1.111 ns (run record Sign-off: base revision passes) and at
-       1.0695 ns (run record Sign-off: ECO revision passes at 935 MHz).
+       alone (run record ECO: first timing round to 935 MHz). Run final-09
+       missed by 4.0 ps at 1.0695 ns, and its round resized 39 cells.
+       Sign-off slack passed at 1.111 ns and at 1.0695 ns (run record
+       Sign-off: both revisions from one clean make signoff).
      - passed
    * - DR-7
      - Lane FIFOs of four entries with a four-cycle credit round trip and a

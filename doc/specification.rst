@@ -721,11 +721,12 @@ in the RTL before closure.
 
 On placement estimates at SS the first full RTL had a worst setup slack of
 0 ps at 1.111 ns and -17.6 ps at 1.0695 ns. The routed base revision of run
-final-07 has +19.7 ps of setup slack at SS and +8.9 ps of hold slack at FF in
-the flow's report after extraction. Timed at 1.0695 ns it misses on 12
-endpoints by at most 20.6 ps, and the ECO round brings it to +4.8 ps
-(run record ECO: first timing round to 935 MHz). Paths into and out of the
-macros in these figures are estimates.
+final-09 has +22.8 ps of setup slack at SS and +9.6 ps of hold slack at FF in
+the flow's report after extraction, and +31.3 ps and +8.7 ps at sign-off (run
+signoff-06). Timed at 1.0695 ns it misses by 4.0 ps (-8.1 ps TNS), and the
+ECO round brings it to +9.2 ps, +15.6 ps at sign-off (run records ECO: the
+round on the clean base, and Sign-off: both revisions from one clean make
+signoff). Paths into and out of the macros in these figures are estimates.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -766,8 +767,8 @@ Size estimate
 -------------
 
 The writer is far above the plan's 50,000 cells. Synthesis at depth 1 gives
-79,169 cells, and the routed base revision holds about 100,600 (100,640 in
-run final-07, without fill or taps), because the layout adds the clock trees
+79,169 cells, and the routed base revision holds about 99,400 (99,445 in
+run final-09, without fill or taps), because the layout adds the clock trees
 and the cells of setup and hold repair. The unit counts after synthesis come from
 the run record Bank queue depth study.
 
@@ -797,7 +798,7 @@ the run record Bank queue depth study.
 
 The three largest parts hold most of the growth. The chains of the routed base
 revision hold 18,058 flops, against about 14,000 planned. Of the routed cells
-of run final-07, 26.5% are LVT, 70.8% RVT and 2.7% SLVT.
+of run final-09, 26.9% are LVT, 69.1% RVT and 4.0% SLVT.
 
 
 Revisions
