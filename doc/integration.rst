@@ -232,7 +232,11 @@ The hand-off step then reads the views back as you would, in a session with
 nothing else loaded, and fails on a mismatch. It compares the LEF with the
 routed DEF (size, pin edges and shapes, the M7 openings) and each Liberty
 model's port checks and delays with the port budgets, and writes
-``read_back.log``. The run record Hand-off: views read back gives the figures.
+``read_back.log``. It also fails unless the fast model's clock tree latency
+and every output's clock-to-output lie below the slow model's: a model
+written with both corners loaded takes the slow clock-to-output at the fast
+corner too, which hides hold misses at the top. On the views of the clean run
+the fast delays are 0.51 to 0.56 of the slow ones (run handoff-03). The run record Hand-off: views read back gives the figures.
 
 
 Corners and estimates

@@ -462,6 +462,7 @@ def tree_latency(pins, clock, transition):
 
 
 def check_model(checker, corner, lib_path, sdc_path, lef_pins):
+    """Port margins of one corner's model; returns its pins for the corner comparison"""
     attributes, pins = read_model(lib_path)
     periods, setup_uncertainty, hold_uncertainty = read_clocks(sdc_path)
     signal_pins = {name for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
@@ -537,6 +538,50 @@ def check_model(checker, corner, lib_path, sdc_path, lef_pins):
     checker.check("%s model arcs" % corner, not faults and bool(worst),
                   "; ".join(faults[:4]) + (" and %d more" % (len(faults) - 4) if len(faults) > 4 else "")
                   if faults else "every budgeted port has its checks or delays against its clock")
+    return pins
+
+
+def output_delays(pins):
+    """Late clock-to-output of every output at a 0 ps clock transition and the sign-off load"""
+    delays = {}
+    for name, pin in pins.items():
+        for arc in pin["arcs"]:
+            if arc["type"] != "rising_edge" or arc["early"] or "cell_rise" not in arc["tables"]:
+                continue
+            table = arc["tables"]["cell_rise"]
+            point = {variable: LOAD_FF if variable == "total_output_net_capacitance" else 0.0
+                     for variable in table.variables if variable}
+            delays[name] = max(delays.get(name, 0.0), table.at(**point))
+    return delays
+
+
+def check_corners(checker, models):
+    """Each model carries its own corner's delays
+
+    A model written with both corners loaded takes the slow clock-to-output at
+    the fast corner too, which hides hold misses at the top. The fast model's
+    tree latency and every output's clock-to-output must lie below the slow
+    model's.
+    """
+    slow, fast = (output_delays(models[corner]) for corner in CORNERS)
+    common = sorted(set(slow) & set(fast))
+    if not common:
+        raise Miss("no output has a clock-to-output arc in both models")
+    ratios = [(fast[name] / slow[name], name) for name in common]
+    not_faster = [name for ratio, name in ratios if ratio >= 1.0]
+    trees = []
+    for clock in sorted(name for name in models["slow"] if any(
+            arc["type"] == "max_clock_tree_path" for arc in models["slow"][name]["arcs"])):
+        late = [tree_latency(models[corner], clock, 0.0)[2] for corner in CORNERS]
+        trees.append((clock, late[0], late[1]))
+        if late[1] >= late[0]:
+            not_faster.append("%s tree" % clock)
+    checker.check("fast model faster than slow", not not_faster,
+                  "%d outputs, fast/slow clock-to-output %.2f to %.2f (%s %.1f/%.1f ps); trees %s%s" % (
+                      len(common), min(ratios)[0], max(ratios)[0], max(ratios)[1],
+                      fast[max(ratios)[1]], slow[max(ratios)[1]],
+                      ", ".join("%s %.1f/%.1f ps" % (clock, f, s) for clock, s, f in trees),
+                      "; not faster: " + ", ".join(not_faster[:5]) if not_faster else ""))
 
 
 # Fresh session
@@ -591,11 +636,13 @@ def main():
         print("read_views: abstract %s against %s" % (os.path.join(args.views, "cell_writer.lef"), args.def_path),
               flush=True)
         lef_pins = check_abstract(checker, os.path.join(args.views, "cell_writer.lef"), args.def_path)
+        models = {}
         for corner in CORNERS:
             lib = os.path.join(args.views, "cell_writer_%s.lib" % corner)
             sdc = os.path.join(args.views, "cell_writer_func_%s.sdc" % corner)
             print("read_views: %s model %s, clocks from %s" % (corner, lib, sdc), flush=True)
-            check_model(checker, corner, lib, sdc, lef_pins)
+            models[corner] = check_model(checker, corner, lib, sdc, lef_pins)
+        check_corners(checker, models)
         load_in_openroad(checker, args.views, args.tech_lef)
     except (Miss, OSError) as error:
         checker.check("read-back", False, str(error))
