@@ -156,7 +156,7 @@ chip's budget less 2.5%. With a chip budget of 5% on each rail, for example, the
 top's grid may drop at most 2.5% at the block's pins. The sign-off runs of the
 workload give 98.1 mW for the base revision and 101.0 mW for the ECO
 revision, with 1.5 mW for each of the ten SRAM macros, and a drop of 1.52%
-and 1.54% (runs signoff-06 and signoff-eco-03, estimates).
+and 1.54% (runs release-01 and release-eco-01, estimates).
 
 
 Test
@@ -235,8 +235,9 @@ model's port checks and delays with the port budgets, and writes
 ``read_back.log``. It also fails unless the fast model's clock tree latency
 and every output's clock-to-output lie below the slow model's: a model
 written with both corners loaded takes the slow clock-to-output at the fast
-corner too, which hides hold misses at the top. On the views of the clean run
-the fast delays are 0.51 to 0.56 of the slow ones (run handoff-03). The run record Hand-off: views read back gives the figures.
+corner too, which hides hold misses at the top. On the views of the release
+run the fast delays are 0.51 to 0.56 of the slow ones (runs release-01 and
+handoff-03). The run record Hand-off: views read back gives the figures.
 
 
 Corners and estimates

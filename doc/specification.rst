@@ -864,9 +864,13 @@ compares the ports against a reference model. Its twelve runs pass on commit
 in banks8 and at most 8 cycles from lane to bank write. The runs and the faults
 that each one covers are listed in the design review. The sign-off source
 checks (lock, design, bench, coverage and mutants) pass. Mutant testing
-catches 29 of 30 mutants and all 20 control mutants. The one survivor, a
-stuck choice of the oldest write-back entry in tail bank 6, is proved to
-change no output (run record Mutant 17: the oldest entry of a full bank).
+at the base period catches 29 of 30 mutants and all 20 control mutants. The
+one survivor, a stuck choice of the oldest write-back entry in tail bank 6,
+is proved to change no output (run record Mutant 17: the oldest entry of a
+full bank). At the ECO revision's period it catches 28 of 30. The second
+survivor inverts the read clock of the odd prefetch macro, which corrupts
+data only when the pointer window reads pairs in two consecutive cycles, and
+no run forces such reads (run record Release 1.0).
 
 Block recycling
 ~~~~~~~~~~~~~~~

@@ -36,4 +36,6 @@ signoff-06,2026-12-20,b04d7d9 (clean clone),signoff,1111,31.3,0,8.7,,0,15120,994
 signoff-eco-03,2026-12-20,b04d7d9 (clean clone),signoff,1069.5,15.6,0,8.7,,0,15120,99445,make signoff: ECO SIGNOFF PASS (29 passed; 57 min); frozen 0 changes; goals 4 of 4 with period at most 1.0695 ns; drop 1.54% (estimate); 101.0 mW
 handoff-02,2026-12-20,b23add7 (clean clone),handoff,1111,,,,,,,,views of both revisions read back with no mismatch; eight stand-alone SDC within 0.5 ps of the committed constraints
 signoff-eco-04,2026-12-20,copy of 28aa90c with the ECO at 1.111 ns,signoff,1111,36.3,0,8.7,,,,,the ECO configuration's period goal fails a revision timed at 1.111 ns (period_ns 1.111 against at most 1.0695); bench did not build in the copy
-handoff-03,2026-12-20,d3c2fe7 (working tree),handoff,1111,,,,,,,,read-back compares the fast and slow models: fast clock-to-output 0.51 to 0.56 of slow on both revisions; fails on a copy whose fast model is the slow one
+handoff-03,2026-12-20,2e8e6b1 (clean clone),handoff,1111,,,,,,,,read-back compares the fast and slow models: fast clock-to-output 0.51 to 0.56 of slow on both revisions; fails on a copy whose fast model is the slow one
+release-01,2026-12-20,2e8e6b1 (clean clone),release,1111,31.3,0,8.7,,0,15120,99445,"SIGNOFF PASS with --release, 29 passed; record 19 of 19 within 2%; layouts equal to signoff-06; drop 1.52% (estimate)"
+release-eco-01,2026-12-20,2e8e6b1 (clean clone),release,1069.5,15.6,0,8.7,,0,15120,99445,"SIGNOFF PASS with --release, 30 passed; record 19 of 19 within 2%; mutants 28 of 30 (survivor 15 unrecorded in signoff-eco-03); drop 1.54% (estimate)"

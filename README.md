@@ -11,44 +11,49 @@ built for 900 MHz at SS (0.63 V, 100 C); a timing ECO takes it to 935 MHz.
 
 ![Floorplan of the routed base revision](doc/images/cell_writer_floorplan.png)
 
-Both revisions are signed off. In a clean clone with an empty `build/`,
-`make signoff` rebuilt both revisions from the RTL to GDS at commit `b23add7`.
-After two fixes that touch no layout stage (the equivalence check's netlist
-script, and the sign-off runs one after the other, since side by side they ran
-out of memory), the same command in that clone at commit `b04d7d9` found every
-layout stage up to date, passed every own check on both final layouts and gave
-`SIGNOFF PASS` on both configurations (runs `signoff-06` and `signoff-eco-03`,
-record `runs/signoff-06.rst`). The release runs with the release bars and the
-`v1.0` tag are still to come, and the items under Open below remain.
+Rawlins-CW 1.0 is signed off on both revisions with the release bars. In a
+clean clone of commit `2e8e6b1` with an empty `build/`,
+`make signoff SIGNOFF_ARGS=--release` rebuilt both revisions from the RTL to
+GDS, passed every own check on both final layouts, and ran both sign-off runs
+with `--release`, each into its own folder, one after the other. Both ended in
+`SIGNOFF PASS` (runs `release-01` and `release-eco-01`, run record Release
+1.0), and their `record` check found every main figure within 2% of the
+committed sign-off figures. The tag `v1.0` marks the commit that adds those
+runs' records to `2e8e6b1`; it changes no design, constraint or flow file.
+The layouts that the release run built are the same files, to the byte, as
+those signed off before in runs `signoff-06` and `signoff-eco-03`. The items
+under Open below remain.
 
 ## Targets and results
 
-Every figure comes from that run unless the last column names another.
-Its layout runs are `final-09` (base) and `eco-04` (ECO round), and the run
-records are in `runs/`. Timing, power and drop figures that rest on the fake
+Every figure comes from the release run of commit `2e8e6b1`: its sign-off
+runs, own checks and hand-off read-back. The last column names the run or the
+own check. The layout runs are `final-09` (base) and `eco-04` (ECO round),
+whose layouts the release run rebuilt unchanged, and the run records are in
+`runs/`. Timing, power and drop figures that rest on the fake
 SRAM views, which are typical only and abstract, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core`, base | 900 MHz (1.111 ns), setup at SS with 5% OCV, hold at SS and FF | met: slack passed in both modes at every corner (36 items), setup +31.3 ps at SS, hold +8.7 ps at FF | signoff-06 |
-| `clk_dq` | 800 MHz (1.25 ns) | met in the same checks | signoff-06, signoff-eco-03 |
-| `clk_core`, ECO | 935 MHz (1.0695 ns), 33.3 ps setup uncertainty | met: slack passed in both modes at every corner (36 items), setup +15.6 ps at SS, hold +8.7 ps at FF; the configuration's own goal holds the period to 1.0695 ns | signoff-eco-03 |
-| ECO changes | at most 4% of instances: sizes, Vt, buffers, local moves | 39 cells resized, 7 of them moved, no cell added (0.04%); frozen check passed with no change to ports, logic, clock tree, pins or outline | eco-04, signoff-eco-03 |
-| Throughput, eight-cell bursts | at least 7.0 cells a cycle | 7.409 base, 7.419 ECO | bench `workload`, signoff-06 |
-| Throughput, eight queues in eight tail banks | 8 cells a cycle | 8.000 | bench `banks8`, signoff-06 |
-| Lane to bank write | at most 10 cycles | 8 | bench `banks8`, signoff-06 |
+| `clk_core`, base | 900 MHz (1.111 ns), setup at SS with 5% OCV, hold at SS and FF | met: slack passed in both modes at every corner (36 items), setup +31.3 ps at SS, hold +8.7 ps at FF | release-01 |
+| `clk_dq` | 800 MHz (1.25 ns) | met in the same checks | release-01, release-eco-01 |
+| `clk_core`, ECO | 935 MHz (1.0695 ns), 33.3 ps setup uncertainty | met: slack passed in both modes at every corner (36 items), setup +15.6 ps at SS, hold +8.7 ps at FF; the configuration's own goal holds the period to 1.0695 ns | release-eco-01 |
+| ECO changes | at most 4% of instances: sizes, Vt, buffers, local moves | 39 cells resized, 7 of them moved, no cell added (0.04%); frozen check passed with no change to ports, logic, clock tree, pins or outline | eco-04, release-eco-01 |
+| Throughput, eight-cell bursts | at least 7.0 cells a cycle | 7.409 base, 7.419 ECO | bench `workload`, release-01 |
+| Throughput, eight queues in eight tail banks | 8 cells a cycle | 8.000 | bench `banks8`, release-01 |
+| Lane to bank write | at most 10 cycles | 8 | bench `banks8`, release-01 |
 | Bank queue depth | 1 to 4, nearest 50,000 cells among those that meet throughput | 1 | depth study |
-| Cells | about 50,000 (plan); the limits plan 100,000 | 79,169 after synthesis, 99,445 after layout | signoff-06, check_targets.py |
-| Outline | 33,000 to 33,100 um2, near 1.5:1, 46% starting utilization | 148.608 x 222.480 um (33,062 um2, 1.497:1), 46.2% | signoff-06 (goals), check_targets.py |
+| Cells | about 50,000 (plan); the limits plan 100,000 | 79,169 after synthesis, 99,445 after layout | release-01, check_targets.py |
+| Outline | 33,000 to 33,100 um2, near 1.5:1, 46% starting utilization | 148.608 x 222.480 um (33,062 um2, 1.497:1), 46.2% | release-01 (goals), check_targets.py |
 | Vt mix | SLVT at most 25% of cells, both revisions | 4.0% base, 4.0% ECO | check_targets.py |
-| Signal layers | M1 to M7, supply on M8 and M9 | met | signoff-06 (routing) |
-| M7 reservation | a third of the tracks | 33.8% (784 of 2,322 in 49 stripes), open in the hand-off LEF | check_targets.py, hand-off read-back |
-| Static IR drop | at most 2.5% a rail | base 1.52% (10.65 mV), ECO 1.54% (10.81 mV) (estimate) | signoff-06, signoff-eco-03 |
-| Clock skew | under 40 ps at SS on each clock, registers and SRAM clock pins, final database with parasitics | `clk_core` 39.6 ps (its early spread; 21.8 ps at FF), `clk_dq` 15.4 ps, the same in both revisions; sign-off's skew between registers 27.7 ps | check_targets.py, signoff-06 |
+| Signal layers | M1 to M7, supply on M8 and M9 | met | release-01 (routing) |
+| M7 reservation | a third of the tracks | 33.8% (784 of 2,322 in 49 stripes), open in the hand-off LEF | check_targets.py, hand-off read-back (release run) |
+| Static IR drop | at most 2.5% a rail | base 1.52% (10.65 mV), ECO 1.54% (10.81 mV) (estimate) | release-01, release-eco-01 |
+| Clock skew | under 40 ps at SS on each clock, registers and SRAM clock pins, final database with parasitics | `clk_core` 39.6 ps (its early spread; 21.8 ps at FF), `clk_dq` 15.4 ps, the same in both revisions; sign-off's skew between registers 27.7 ps | check_targets.py, release-01 |
 | Scan | full scan, one clock a chain | 18,058 flops on 16 chains; the shift simulation passes on every chain of both revisions | scan-shift |
-| DRC, LVS | no class of error beyond a stock block's | passed | signoff-06, signoff-eco-03 |
-| Equivalence | netlists equal to the RTL | passed (equiv, rtl); both final netlists proved by the own check | signoff-06, signoff-eco-03, equivalence |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 20 of 20; the survivor is proved to change no output | signoff-06, mutant-01 |
+| DRC, LVS | no class of error beyond a stock block's | passed | release-01, release-eco-01 |
+| Equivalence | netlists equal to the RTL | passed (equiv, rtl); both final netlists proved by the own check | release-01, release-eco-01, equivalence |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 (base) and 28 of 30 (ECO), 20 of 20 controls; survivor 17 is proved to change no output, survivor 15 of the ECO run is open (below) | release-01, release-eco-01, mutant-01 |
 
 ## Status
 
@@ -66,14 +71,22 @@ its 40 ps target by only 0.4 ps.
 layout and both sign-off runs, and fails only at the end with the list of
 failed steps (record signoff-04). The two sign-off runs go one after the
 other, because side by side they took more than the machine's 47 GB.
+`SIGNOFF_ARGS=--release` makes them release runs, which compare their figures
+with the committed ones; `SIGNOFF_ARGS=--record` writes those figures after a
+change that moves them.
 
 Open:
 
-- The release runs (`signoff run --release` on both configurations) and the
-  `v1.0` tag.
 - Sign-off's `drc` judges a sample of the die's 10 um windows, as the tool
-  does by default, and ASAP7 has no LVS device deck, so `lvs` traces metal to
-  the cells' pins. SRAM figures are estimates on fake views.
+  does by default (69 of 345 in each release run), and ASAP7 has no LVS
+  device deck, so `lvs` traces metal to the cells' pins. SRAM figures are
+  estimates on fake views.
+- The skew of `clk_core` meets its 40 ps target by only 0.4 ps at SS.
+- Mutant 15 (the odd prefetch macro's read clock inverted) survives in the
+  ECO run and did in signoff-eco-03, which went unrecorded there. It corrupts
+  data only when the pointer window reads pairs in two consecutive cycles, and
+  the bench makes such reads only by chance: `starve` catches it at 1.111 ns
+  and misses it at 1.0695 ns. The bench needs a phase that forces them.
 - The protocol models were written alongside the RTL, not before it.
 - The cell count after layout is about twice the plan's 50,000 (the router
   crossbar, the write-back buffer and the queue enable table with its eight
@@ -91,8 +104,8 @@ You need these tools on the path:
 
 - `signoff`, the project's sign-off command. Only its `SIGNOFF PASS` counts as
   signed off.
-- The synthesis, layout, simulation and equivalence tools that `tools/README.rst`
-  names, with their versions and the step each one runs. Everything that names
+- The synthesis, layout, simulation and equivalence tools that the notes in
+  `tools/` name, with their versions and the step each one runs. Everything that names
   them lives in `tools/`.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
   Verilator, KLayout, SymbiYosys, and rumur (Debian package) for the protocol
@@ -100,7 +113,7 @@ You need these tools on the path:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: sign-off's source checks (lock, design, bench, coverage, mutants), synthesis through placement, the equivalence proof of the placed netlist, sign-off's early run on the placed DEF, the floorplan check, the four-state reset simulation and the scan shift through every chain (about 22 minutes) |
+| `make ci` | The test command that CI runs: sign-off's source checks (lock, design, bench, coverage, mutants), synthesis through placement, the equivalence proof of the placed netlist, sign-off's early run on the placed DEF, the floorplan check, the four-state reset simulation and the scan shift through every chain (about 15 minutes) |
 | `make bench` | The testbench's twelve runs on the RTL |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make synth floorplan place cts route final` | The layout flow, stage by stage; a stage runs again only when its inputs' content changes |
