@@ -39,3 +39,8 @@ signoff-eco-04,2026-12-20,copy of 28aa90c with the ECO at 1.111 ns,signoff,1111,
 handoff-03,2026-12-20,2e8e6b1 (clean clone),handoff,1111,,,,,,,,read-back compares the fast and slow models: fast clock-to-output 0.51 to 0.56 of slow on both revisions; fails on a copy whose fast model is the slow one
 release-01,2026-12-20,2e8e6b1 (clean clone),release,1111,31.3,0,8.7,,0,15120,99445,"SIGNOFF PASS with --release, 29 passed; record 19 of 19 within 2%; layouts equal to signoff-06; drop 1.52% (estimate)"
 release-eco-01,2026-12-20,2e8e6b1 (clean clone),release,1069.5,15.6,0,8.7,,0,15120,99445,"SIGNOFF PASS with --release, 30 passed; record 19 of 19 within 2%; mutants 28 of 30 (survivor 15 unrecorded in signoff-eco-03); drop 1.54% (estimate)"
+drc-01-seed2,2026-12-20,2e8e6b1 (release build),drc,1111,,,,,0,,,"signoff --only drc --seed 2 on the release base GDS: PASS in 1051 s, 69 of 345 windows; stock markers 49952 in 15 rules not judged"
+drc-01-seed3,2026-12-20,2e8e6b1 (release build),drc,1111,,,,,0,,,"signoff --only drc --seed 3 on the release base GDS: PASS in 1077 s, 69 of 345 windows; stock markers 50367 in 15 rules not judged"
+drc-01-seed4,2026-12-20,2e8e6b1 (release build),drc,1111,,,,,0,,,"signoff --only drc --seed 4 on the release base GDS: PASS in 1066 s, 69 of 345 windows; stock markers 49355 in 16 rules not judged"
+drc-01-seed5,2026-12-20,2e8e6b1 (release build),drc,1111,,,,,0,,,"signoff --only drc --seed 5 on the release base GDS: PASS in 1070 s, 69 of 345 windows; stock markers 48814 in 15 rules not judged"
+drc-01-seed6,2026-12-20,2e8e6b1 (release build),drc,1111,,,,,0,,,"signoff --only drc --seed 6 on the release base GDS: PASS in 1094 s, 69 of 345 windows; stock markers 51632 in 14 rules not judged"
