@@ -203,7 +203,11 @@ broken variant named there fails as it should.
 
 The run starve, which lets the prefetch queue run empty in mid-traffic, and the
 run banks8 also check the contention outcomes of the interface specification,
-section Contention and order, beyond the rows above.
+section Contention and order, beyond the rows above. Starve begins with the
+prefetch queue full and one-cell packets to every empty queue, eight new
+blocks a cycle, so that the pointer window reads pairs in consecutive
+cycles. The testbench counts those reads from the link records and fails the
+run with fewer than 8 (run record Mutant 15: reads in consecutive cycles).
 
 The testbench found one design fault, on an earlier RTL. In one_bank with seed
 5, streams on lanes 0 to 5 to queues of tail bank 3 held every write-back

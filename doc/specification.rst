@@ -867,10 +867,11 @@ checks (lock, design, bench, coverage and mutants) pass. Mutant testing
 at the base period catches 29 of 30 mutants and all 20 control mutants. The
 one survivor, a stuck choice of the oldest write-back entry in tail bank 6,
 is proved to change no output (run record Mutant 17: the oldest entry of a
-full bank). At the ECO revision's period it catches 28 of 30. The second
-survivor inverts the read clock of the odd prefetch macro, which corrupts
-data only when the pointer window reads pairs in two consecutive cycles, and
-no run forces such reads (run record Release 1.0).
+full bank). The same draw at the ECO revision's period gives the same
+figures. Its mutant 15, which inverts the read clock of the odd prefetch
+macro, corrupts data only when the pointer window reads pairs in consecutive
+cycles, and the starve run now forces such reads (run record Mutant 15:
+reads in consecutive cycles).
 
 Block recycling
 ~~~~~~~~~~~~~~~

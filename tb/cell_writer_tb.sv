@@ -19,6 +19,7 @@ module cell_writer_tb;
   localparam int PREFETCH_QUEUE = 1024;
   localparam int LEVEL_SLACK = 64;
   localparam int REQUEST_WINDOW = 8;
+  localparam int WINDOW_ENTRIES = 56;
   localparam int PROGRESS_LIMIT = 2000;
   localparam int LINK_WAIT_LIMIT = 64;
   localparam int TRICKLE_GAP = 3;
@@ -136,6 +137,14 @@ module cell_writer_tb;
   longint accepted_words = 0;
   longint last_activity = 0;
   bit progress_exempt = 0;
+
+  // Pointer window rebuilt from link records, by the window rule of the specification
+  bit window_followed = 0;
+  int window_held = 0;
+  bit [1:0] window_reads = '0;
+  int window_pair_reads = 0;
+  int window_reads_in_a_row = 0;
+  int window_full_cycles = 0;
 
   // Lanes that share a buffer bank, pairwise
   int share_partner[LANES];
@@ -383,6 +392,7 @@ module cell_writer_tb;
         records.push_back(record);
       end
     end
+    follow_window(records.size());
     if (records.size() > 0) begin
       model.link_cycle(core_cycle, records);
       if (recycle) begin
@@ -390,6 +400,19 @@ module cell_writer_tb;
       end
       last_activity = core_cycle;
     end
+  endfunction
+
+  // Replay the window's pair reads from the blocks named by link records, which leave a fixed number of cycles
+  // after the window gives them up. The prefetch queue is taken never to run short of pairs.
+  function automatic void follow_window(int taken);
+    bit read;
+    if (!window_followed) return;
+    read = WINDOW_ENTRIES - window_held - 8 * (int'(window_reads[0]) + int'(window_reads[1])) >= 8;
+    window_held += 8 * int'(window_reads[1]) - taken;
+    if (read) window_pair_reads++;
+    if (read && window_reads[0]) window_reads_in_a_row++;
+    if (taken == LANES) window_full_cycles++;
+    window_reads = {window_reads[0], read};
   endfunction
 
   function automatic void collect_bank_writes();
@@ -1316,9 +1339,42 @@ module cell_writer_tb;
     quiesce();
   endtask
 
+  // Open a new block with every cell on all eight lanes while the prefetch queue is full. The window then gives
+  // up eight pointers a cycle and must read a pair in consecutive cycles, which steady traffic does only by chance.
+  task automatic drain_window();
+    int length = 8;
+    int rounds = QUEUES / LANES / length;
+    window_held = WINDOW_ENTRIES;
+    window_reads = '0;
+    window_pair_reads = 0;
+    window_reads_in_a_row = 0;
+    window_full_cycles = 0;
+    window_followed = 1;
+
+    // Send one cell to each empty queue, eight queues in eight tail banks every cycle
+    for (int round = 0; round < rounds; round++) begin
+      longint start = core_cycle + 3;
+      for (int n = 0; n < length; n++) begin
+        for (int lane = 0; lane < LANES; lane++) send_packet(lane, LANES * (length * round + n) + lane, 1, (n == 0) ? start : 0);
+      end
+      quiesce();
+      wait_cycles(20);
+    end
+    window_followed = 0;
+    $display("progress: starve window drain cycle %0d: %0d one-cell packets to empty queues, %0d cycles of eight link records",
+             core_cycle, rounds * length * LANES, window_full_cycles);
+    $display("progress: starve window drain: %0d pair reads by the window rule, %0d of them in the cycle after another",
+             window_pair_reads, window_reads_in_a_row);
+    if (window_reads_in_a_row < 2 * rounds) begin
+      fail($sformatf("cycle %0d: window drain gave only %0d pair reads in consecutive cycles, at least %0d needed",
+                     core_cycle, window_reads_in_a_row, 2 * rounds));
+    end
+  endtask
+
   // starve: refill stops and resumes, then comes in bursts that fill the prefetch queue
   task automatic run_starve();
     fill_by_trickle();
+    drain_window();
 
     use_all_queues(1, 8);
     age_limit = 4000;

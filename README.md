@@ -53,7 +53,7 @@ SRAM views, which are typical only and abstract, are estimates.
 | Scan | full scan, one clock a chain | 18,058 flops on 16 chains; the shift simulation passes on every chain of both revisions | scan-shift |
 | DRC, LVS | no class of error beyond a stock block's | passed | release-01, release-eco-01 |
 | Equivalence | netlists equal to the RTL | passed (equiv, rtl); both final netlists proved by the own check | release-01, release-eco-01, equivalence |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 (base) and 28 of 30 (ECO), 20 of 20 controls; survivor 17 is proved to change no output, survivor 15 of the ECO run is open (below) | release-01, release-eco-01, mutant-01 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 (base) and 28 of 30 (ECO), 20 of 20 controls; survivor 17 is proved to change no output; survivor 15 of the ECO run is caught since the tag, 29 of 30 in both draws (below) | release-01, release-eco-01, mutant-01, mutant-02 |
 
 ## Status
 
@@ -84,11 +84,11 @@ Open:
   cells' pins. SRAM figures are
   estimates on fake views.
 - The skew of `clk_core` meets its 40 ps target by only 0.4 ps at SS.
-- Mutant 15 (the odd prefetch macro's read clock inverted) survives in the
-  ECO run and did in signoff-eco-03, which went unrecorded there. It corrupts
-  data only when the pointer window reads pairs in two consecutive cycles, and
-  the bench makes such reads only by chance: `starve` catches it at 1.111 ns
-  and misses it at 1.0695 ns. The bench needs a phase that forces them.
+- Mutant 15 (the odd prefetch macro's read clock inverted) survived in the
+  ECO release run, caught only by chance. Since the tag, the starve run
+  forces the reads that it corrupts, and the mutant checks of both
+  configurations catch it (run mutant-02). These runs were `--only` runs of
+  bench, coverage and mutants, not a new release run.
 - The protocol models were written alongside the RTL, not before it.
 - The cell count after layout is about twice the plan's 50,000 (the router
   crossbar, the write-back buffer and the queue enable table with its eight
