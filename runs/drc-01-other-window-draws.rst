@@ -22,6 +22,10 @@ Seed  Result                           Stock markers, not judged
 Each draw found no marker outside the rules that stock blocks break too,
 and the GDS held every wire, via, pin and cell of the database. The draws
 overlap, so the six (with the release run's) judge fewer than 6 x 69
-distinct windows, and the rest of the die is still unjudged. The ECO
-revision's GDS was judged only in its own release run, since its 39 resized
-cells are the only change.
+distinct windows, and the rest of the die is still unjudged.
+
+One more draw of the ECO revision's final GDS from the release run (seed 2,
+with ``-D layout`` and ``-D base`` set to the release clone's folders) passed
+as well: 3 of 3 items in 1382 s, with 50,003 stock markers in 15 rules. The
+ECO round resized 39 cells and routed 144 nets again, and these two draws
+are all that judged its GDS.

@@ -45,3 +45,4 @@ drc-01-seed4,2026-12-20,2e8e6b1 (release build),drc,1111,,,,,0,,,"signoff --only
 drc-01-seed5,2026-12-20,2e8e6b1 (release build),drc,1111,,,,,0,,,"signoff --only drc --seed 5 on the release base GDS: PASS in 1070 s, 69 of 345 windows; stock markers 48814 in 15 rules not judged"
 drc-01-seed6,2026-12-20,2e8e6b1 (release build),drc,1111,,,,,0,,,"signoff --only drc --seed 6 on the release base GDS: PASS in 1094 s, 69 of 345 windows; stock markers 51632 in 14 rules not judged"
 mutant-02,2026-12-20,b7c6e8a (working tree),mutants,1069.5,,,,,,,,"starve forces pair reads in consecutive cycles (20 of 32): ECO draw 28 -> 29 of 30, base 29 of 30, mutant 15 caught at cycle 1295; figures unchanged"
+drc-01-eco-seed2,2026-12-20,2e8e6b1 (release build),drc,1069.5,,,,,0,,,"signoff --only drc --seed 2 on the release ECO GDS: PASS in 1382 s, 69 of 345 windows; stock markers 50003 in 15 rules not judged"

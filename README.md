@@ -79,9 +79,9 @@ Open:
 
 - Sign-off's `drc` judges a sample of the die's 10 um windows, as the tool
   does by default (69 of 345 in each release run). Five more draws of the
-  base passed (run drc-01), and the windows that no draw reached are
-  unjudged. ASAP7 has no LVS device deck, so `lvs` traces metal to the
-  cells' pins. SRAM figures are
+  base and one of the ECO revision passed (run drc-01), and the windows that
+  no draw reached are unjudged. ASAP7 has no LVS device deck, so `lvs`
+  traces metal to the cells' pins. SRAM figures are
   estimates on fake views.
 - The skew of `clk_core` meets its 40 ps target by only 0.4 ps at SS.
 - Mutant 15 (the odd prefetch macro's read clock inverted) survived in the
