@@ -58,6 +58,18 @@ only, the window drains two pointers a cycle and the run fails::
 
   FAIL test=starve,seed=7  BENCH FAIL cycle 1391: window drain gave only 0 pair reads in consecutive cycles, at least 8 needed (1 errors)
 
+The count replays the window's read rule from the number of link records in
+each cycle. It takes the link records to leave a fixed number of cycles after
+the window gives up a block, and the prefetch queue never to run short of
+pairs. Compared once with the RTL's own pair reads, it matched them (32
+reads, 20 in consecutive cycles). The minimum of 8 is the testbench's own
+rule, not the specification's. A design that met the specification but
+opened fewer blocks a cycle in this traffic would fail it. Each round
+gives about six cycles of eight new blocks, because every first cell of a
+block lands in slot 0 and the eight cells of a cycle share four buffer banks.
+The seeds 1, 2, 3, 5, 11, 23, 101 and 4242 gave the same 32 and 20 and
+caught both RTL mutants at both periods.
+
 Survivor 17 remains, proved to change no output (run record Mutant 17: the
 oldest entry of a full bank). These were ``--only`` runs after the v1.0
 tag, so the release runs judged the bench without this phase.
