@@ -4,14 +4,17 @@ source [file join [file dirname [info script]] scan_common.tcl]
 set reset_ports {rst_core_n rst_dq_n}
 
 # Return the ports and registers that drive a net through buffers and inverters only
+# Repair at the floorplan may buffer a reset net with clock inverters
+# (CKINVDC) and in many levels, so those count as plain and the search goes
+# up to 32 cells deep.
 proc plain_sources {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
     set driver [net_driver $net]
     if {$driver eq "NULL"} { return {} }
     set cell [$driver getInst]
     if {[$cell findITerm CLK] ne "NULL"} { return [list register $cell] }
-    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]] || [$cell findITerm A] eq "NULL"} { return {} }
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]] || [$cell findITerm A] eq "NULL"} { return {} }
     set net [pin_net $cell A]
   }
   return {}
@@ -39,6 +42,12 @@ foreach name [lsort -dictionary $first_stages] { puts "scan swap:   $name" }
 # Check them against the synchronizer wrappers, whose first flops are named first_stage
 set named [lmap inst $registers { expr {[string match *first_stage* [$inst getName]] ? [$inst getName] : [continue]} }]
 if {[lsort $named] ne [lsort $first_stages]} {
+  foreach name $named {
+    if {$name ni $first_stages} { puts "scan swap:   not found by its input: $name" }
+  }
+  foreach name $first_stages {
+    if {$name ni $named} { puts "scan swap:   not named first_stage: $name" }
+  }
   error "scan swap: the first stages found by their inputs differ from the registers named first_stage"
 }
 
