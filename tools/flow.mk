@@ -8,6 +8,12 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_RTL ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 FLOW_SDC := $(CURDIR)/constraints/cell_writer_func.sdc
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
+# A revision whose constraints or settings read the base's files names them all here.
+FLOW_SDC_FILES := $(FLOW_SDC)
+FLOW_SETTINGS_FILES := $(FLOW_CONFIG)
+# Core period of the revision (ps), and the periods at which placement is reported
+FLOW_PERIOD := 1111
+FLOW_REPORT_PERIODS := 1111 1069.5
 FLOW_CORES ?= 4
 FLOW_ROUTE_CORES ?= 8
 
@@ -37,7 +43,7 @@ FLOW_ORFS_ROUTE = $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES)
 
 # Lines of flow/config.mk under one heading
 FLOW_MARK := \#
-flow_settings = awk '/^$(FLOW_MARK) [A-Z]/ { keep = ($$$$0 == "$(FLOW_MARK) $(1)") } keep' $(FLOW_CONFIG)
+flow_settings = awk '/^$(FLOW_MARK) [A-Z]/ { keep = ($$$$0 == "$(FLOW_MARK) $(1)") } keep' $(FLOW_SETTINGS_FILES)
 
 # Write a stage database as DEF: $(1) database, $(2) DEF, $(3) log
 flow_def = FLOW_DB=$(1) FLOW_DEF=$(2).new $(LAYPNR) -exit $(CURDIR)/tools/write_def.tcl > $(3) 2>&1 \
@@ -72,7 +78,7 @@ final: $(FLOW_BUILD)/final.def
 
 # Synthesis
 $(FLOW_STAMPS)/synth: FORCE
-	$(call flow_stamp,sha256sum $(FLOW_RTL) $(CURDIR)/tools/synth.tcl $(FLOW_SDC); echo '$(FLOW_DONT_USE)'; $(GATESYN) --version)
+	$(call flow_stamp,sha256sum $(FLOW_RTL) $(CURDIR)/tools/synth.tcl $(FLOW_SDC_FILES); echo '$(FLOW_DONT_USE)'; $(GATESYN) --version)
 
 $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth
 	@mkdir -p $(FLOW_LOGS) $(FLOW_RESULTS)
@@ -82,12 +88,13 @@ $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth
 	@grep -E 'FLOW-040|^threshold' $(FLOW_LOGS)/synth.log
 	cp $(FLOW_BUILD)/synth.v.new $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(foreach file,$(filter-out $(FLOW_SDC),$(FLOW_SDC_FILES)),cp $(file) $(FLOW_RESULTS)/;)
 	$(FLOW_ORFS) do-1_synth > $(FLOW_LOGS)/synth_odb.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth_odb.log; exit 1; }
 	mv $(FLOW_BUILD)/synth.v.new $(FLOW_BUILD)/synth.v
 
 # Floorplan: outline, pins, macros, scan swap, taps and power grid
 $(FLOW_STAMPS)/floorplan: $(FLOW_BUILD)/synth.v FORCE
-	$(call flow_stamp,sha256sum $(FLOW_BUILD)/synth.v $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,floorplan.tcl scan_swap.tcl scan_common.tcl pdn.tcl); \
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/synth.v $(FLOW_SDC_FILES) $(addprefix $(CURDIR)/flow/,floorplan.tcl scan_swap.tcl scan_common.tcl pdn.tcl); \
 	  $(call flow_settings,Design); $(call flow_settings,Floorplan); echo '$(FLOW_DONT_USE)'; $(LAYPNR) -version)
 
 $(FLOW_BUILD)/floorplan.def: $(FLOW_STAMPS)/floorplan
@@ -100,7 +107,7 @@ $(FLOW_BUILD)/floorplan.def: $(FLOW_STAMPS)/floorplan
 
 # Placement: global placement, scan stitching, repair and detailed placement
 $(FLOW_STAMPS)/place: $(FLOW_BUILD)/floorplan.def FORCE
-	$(call flow_stamp,sha256sum $(FLOW_BUILD)/floorplan.def $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,scan_stitch.tcl scan_common.tcl); \
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/floorplan.def $(FLOW_SDC_FILES) $(addprefix $(CURDIR)/flow/,scan_stitch.tcl scan_common.tcl); \
 	  $(call flow_settings,Design); $(call flow_settings,Placement); echo '$(FLOW_DONT_USE)'; $(LAYPNR) -version)
 
 $(FLOW_BUILD)/placed.def: $(FLOW_STAMPS)/place
@@ -113,21 +120,19 @@ $(FLOW_BUILD)/placed.def: $(FLOW_STAMPS)/place
 	  $(LAYPNR) -exit $(CURDIR)/tools/write_def.tcl > $(FLOW_LOGS)/placed_def.log 2>&1
 	mv $(FLOW_BUILD)/placed.def.new $(FLOW_BUILD)/placed.def
 
-# Placed timing at both core periods, congestion and a picture
+# Placed timing at the core periods of FLOW_REPORT_PERIODS, congestion and a picture
 place-report: $(FLOW_BUILD)/placed.def
-	REPORT_PERIOD=1111 REPORT_CONGESTION=$(FLOW_REPORTS)/placed_congestion.rpt FLOW_DB=$(FLOW_BUILD)/placed.odb \
-	  $(LAYPNR) -exit $(CURDIR)/flow/report_place.tcl > $(FLOW_BUILD)/timing_1111.txt 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/timing_1111.txt; exit 1; }
-	REPORT_PERIOD=1069.5 FLOW_DB=$(FLOW_BUILD)/placed.odb \
-	  $(LAYPNR) -exit $(CURDIR)/flow/report_place.tcl > $(FLOW_BUILD)/timing_1069.5.txt 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/timing_1069.5.txt; exit 1; }
-	@grep -h -A3 '^== placed timing' $(FLOW_BUILD)/timing_1111.txt $(FLOW_BUILD)/timing_1069.5.txt
+	$(foreach period,$(FLOW_REPORT_PERIODS),\
+	  REPORT_PERIOD=$(period) REPORT_CONGESTION=$(FLOW_REPORTS)/placed_congestion.rpt FLOW_DB=$(FLOW_BUILD)/placed.odb \
+	  $(LAYPNR) -exit $(CURDIR)/flow/report_place.tcl > $(FLOW_BUILD)/timing_$(period).txt 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/timing_$(period).txt; exit 1; };)
+	@grep -h -A3 '^== placed timing' $(foreach period,$(FLOW_REPORT_PERIODS),$(FLOW_BUILD)/timing_$(period).txt)
 	FLOW_DEF=$(FLOW_BUILD)/placed.def FLOW_IMAGE=$(FLOW_BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit $(CURDIR)/flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 
 # Clock tree: the trees, SRAM clocks, scan order by clock leaf, repair at both corners
 $(FLOW_STAMPS)/cts: $(FLOW_BUILD)/placed.def FORCE
-	$(call flow_stamp,sha256sum $(FLOW_BUILD)/placed.def $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,cts.tcl cts_repair.tcl scan_reorder.tcl scan_common.tcl); \
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/placed.def $(FLOW_SDC_FILES) $(addprefix $(CURDIR)/flow/,cts.tcl cts_repair.tcl scan_reorder.tcl scan_common.tcl); \
 	  $(call flow_settings,Design); $(call flow_settings,Clock tree); echo '$(FLOW_DONT_USE) $(FLOW_CTS_ARGS)'; $(LAYPNR) -version)
 
 $(FLOW_BUILD)/cts.def: $(FLOW_STAMPS)/cts
@@ -136,13 +141,13 @@ $(FLOW_BUILD)/cts.def: $(FLOW_STAMPS)/cts
 	@grep -E 'CTS-0901|scan reorder: [0-9]+ registers|Inserted [0-9]+ hold buffers' $(FLOW_LOGS)/4_1_cts.log
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
 	cp $(FLOW_REPORTS)/scan_chains_cts.tsv $(FLOW_BUILD)/scan_chains.tsv
-	$(call flow_timing,$(FLOW_BUILD)/cts.odb,placement,slow,func,$(FLOW_BUILD)/timing_cts_slow.txt)
-	$(call flow_timing,$(FLOW_BUILD)/cts.odb,placement,fast,func,$(FLOW_BUILD)/timing_cts_fast.txt)
+	REPORT_FUNC_SDC=$(FLOW_SDC) $(call flow_timing,$(FLOW_BUILD)/cts.odb,placement,slow,func,$(FLOW_BUILD)/timing_cts_slow.txt)
+	REPORT_FUNC_SDC=$(FLOW_SDC) $(call flow_timing,$(FLOW_BUILD)/cts.odb,placement,fast,func,$(FLOW_BUILD)/timing_cts_fast.txt)
 	$(call flow_def,$(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/cts.def,$(FLOW_LOGS)/cts_def.log)
 
 # Global route, with repair on its wires
 $(FLOW_STAMPS)/grt: $(FLOW_BUILD)/cts.def FORCE
-	$(call flow_stamp,sha256sum $(FLOW_BUILD)/cts.def $(FLOW_SDC); \
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/cts.def $(FLOW_SDC_FILES); \
 	  $(call flow_settings,Design); $(call flow_settings,Global route); echo '$(FLOW_DONT_USE)'; $(LAYPNR) -version)
 
 $(FLOW_BUILD)/grt.def: $(FLOW_STAMPS)/grt
@@ -151,8 +156,8 @@ $(FLOW_BUILD)/grt.def: $(FLOW_STAMPS)/grt
 	@grep -E 'GRT-0096|GRT-0012|overflow' $(FLOW_LOGS)/5_1_grt.log | tail -5
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/grt.odb
 	cp $(FLOW_REPORTS)/congestion.rpt $(FLOW_BUILD)/grt_congestion.rpt 2>/dev/null || : > $(FLOW_BUILD)/grt_congestion.rpt
-	$(call flow_timing,$(FLOW_BUILD)/grt.odb,global_routing,slow,func,$(FLOW_BUILD)/timing_grt_slow.txt)
-	$(call flow_timing,$(FLOW_BUILD)/grt.odb,global_routing,fast,func,$(FLOW_BUILD)/timing_grt_fast.txt)
+	REPORT_FUNC_SDC=$(FLOW_SDC) $(call flow_timing,$(FLOW_BUILD)/grt.odb,global_routing,slow,func,$(FLOW_BUILD)/timing_grt_slow.txt)
+	REPORT_FUNC_SDC=$(FLOW_SDC) $(call flow_timing,$(FLOW_BUILD)/grt.odb,global_routing,fast,func,$(FLOW_BUILD)/timing_grt_fast.txt)
 	$(call flow_def,$(FLOW_BUILD)/grt.odb,$(FLOW_BUILD)/grt.def,$(FLOW_LOGS)/grt_def.log)
 
 # Detailed route and filler cells
@@ -170,7 +175,7 @@ $(FLOW_BUILD)/routed.def: $(FLOW_STAMPS)/route
 
 # Final database, extraction, GDS, sign-off DEF, picture and timing at both corners and modes
 $(FLOW_STAMPS)/final: $(FLOW_BUILD)/routed.def FORCE
-	$(call flow_stamp,sha256sum $(FLOW_BUILD)/routed.def $(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc \
+	$(call flow_stamp,sha256sum $(FLOW_BUILD)/routed.def $(FLOW_SDC_FILES) $(CURDIR)/constraints/cell_writer_shift.sdc \
 	  $(addprefix $(CURDIR)/flow/,final_rc.tcl report_timing.tcl report_units.tcl libraries.tcl picture.tcl); \
 	  $(call flow_settings,Design); $(call flow_settings,Finish); $(LAYPNR) -version)
 
@@ -201,11 +206,11 @@ HANDOFF := $(CURDIR)/build/handoff/base
 # The stand-alone constraints of each mode and corner are written from $(4),
 # whose first file is the functional one and last the shift one.
 define handoff_views
-$(1)/cell_writer.gds: $(2)/final.def $(FLOW_SDC) $(4) $(addprefix $(CURDIR)/flow/,views.tcl libraries.tcl handoff_sdc.tcl) \
+$(1)/cell_writer.gds: $(2)/final.def $(FLOW_SDC_FILES) $(4) $(addprefix $(CURDIR)/flow/,views.tcl libraries.tcl handoff_sdc.tcl) \
   $(CURDIR)/scripts/read_views.py
 	@echo "flow: hand-off views in $(1)"
 	@mkdir -p $(1) $(2)/views
-	$$(foreach file,$$(sort $(FLOW_SDC) $$(firstword $(4))),grep -v '^set_driving_cell' $$(file) > $(2)/views/$$(notdir $$(file));)
+	$$(foreach file,$$(sort $(FLOW_SDC_FILES) $$(firstword $(4))),grep -v '^set_driving_cell' $$(file) > $(2)/views/$$(notdir $$(file));)
 	$$(foreach corner,slow fast,\
 	  FLOW_DB=$(2)/final.odb VIEW_CORNER=$$(corner) VIEW_SDC=$(2)/views/$$(notdir $$(firstword $(4))) VIEW_PERIOD=$(3) VIEW_DIR=$(1) \
 	  $$(LAYPNR) -exit $(CURDIR)/flow/views.tcl > $(1)/views_$$(corner).log 2>&1 \
@@ -227,7 +232,7 @@ endef
 
 handoff: $(HANDOFF)/cell_writer.gds
 
-$(eval $(call handoff_views,$(HANDOFF),$(FLOW_BUILD),1111,$(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc))
+$(eval $(call handoff_views,$(HANDOFF),$(FLOW_BUILD),$(FLOW_PERIOD),$(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc))
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_BUILD)/objects $(FLOW_STAMPS) $(FLOW_BUILD)/views $(HANDOFF)
