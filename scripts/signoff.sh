@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Rawlins-CW sign-off of every revision
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff
+cores=${SIGNOFF_CORES:-6}
+extra=${SIGNOFF_ARGS:-}
+failed=()
+running=""
+running_pid=""
+mkdir -p "$out"
+
+# Run one step and note it if it fails
+# Every step runs whatever failed before it, as far as its inputs exist, and
+# the list of failed steps comes at the end.
+step() {
+  local name=$1
+  shift
+  echo "signoff: step $name started $(date +%H:%M:%S)"
+  if "$@"; then
+    echo "signoff: step $name passed $(date +%H:%M:%S)"
+    return 0
+  fi
+  echo "signoff: step $name failed $(date +%H:%M:%S)"
+  failed+=("$name")
+  return 1
+}
+
+# Wait for the sign-off run in the background, if any
+finish_run() {
+  [ -n "$running_pid" ] || return 0
+  echo "signoff: waiting for the sign-off run of $running"
+  if ! wait "$running_pid"; then
+    failed+=("$running-signoff")
+  fi
+  tail -3 "$out/$running.log"
+  running=""
+  running_pid=""
+}
+
+# Start a revision's sign-off run once the one before it has ended
+# Builds and own checks go beside a sign-off run, but two sign-off runs side
+# by side took more than the machine's 47 GB, and one of them was stopped.
+start_run() {
+  local name=$1
+  local config=$2
+  finish_run
+  echo "signoff: sign-off run of $name started $(date +%H:%M:%S)"
+  # shellcheck disable=SC2086
+  signoff run "$config" -j "$cores" --out "$out/$name" $extra > "$out/$name.log" 2>&1 &
+  running=$name
+  running_pid=$!
+}
+
+# Build a revision, start its sign-off run and check its final layout
+revision() {
+  local name=$1
+  local config=$2
+  local build=$3
+  local checks=$4
+  if step "$name-build" make $build; then
+    start_run "$name" "$config"
+    step "$name-checks" make -k $checks || :
+  else
+    failed+=("$name-signoff")
+  fi
+}
+
+# Base revision at 900 MHz
+revision cell_writer signoff/cell_writer.toml "final handoff" base-checks
+
+# Timing ECO at 935 MHz
+revision cell_writer_eco signoff/cell_writer_eco.toml "eco eco-handoff" eco-checks
+
+# 1 GHz grade
+revision cell_writer_1ghz signoff/cell_writer_1ghz.toml "1ghz-final 1ghz-handoff" 1ghz-final-checks
+
+# Power by class of each revision that was signed off
+finish_run
+for name in cell_writer cell_writer_eco cell_writer_1ghz; do
+  if [ -f "$out/$name/report.json" ]; then
+    step "$name-power" python3 scripts/power_classes.py "$out/$name" || :
+  fi
+done
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "signoff: failed steps: ${failed[*]}"
+  exit 1
+fi
+echo "signoff: all revisions built, checked and signed off"
