@@ -41,9 +41,11 @@ FLOW_ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory
 # Global and detailed routing get more threads than the other stages.
 FLOW_ORFS_ROUTE = $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES)
 
-# Lines of flow/config.mk under one heading
+# Lines of the settings files under one stage heading
+# Only a stage's name ends a section, since comments inside one begin with a capital too.
 FLOW_MARK := \#
-flow_settings = awk '/^$(FLOW_MARK) [A-Z]/ { keep = ($$$$0 == "$(FLOW_MARK) $(1)") } keep' $(FLOW_SETTINGS_FILES)
+FLOW_STAGES := Design|Floorplan|Placement|Clock tree|Global route|Finish
+flow_settings = awk '/^$(FLOW_MARK) ($(FLOW_STAGES))$$$$/ { keep = ($$$$0 == "$(FLOW_MARK) $(1)") } keep' $(FLOW_SETTINGS_FILES)
 
 # Write a stage database as DEF: $(1) database, $(2) DEF, $(3) log
 flow_def = FLOW_DB=$(1) FLOW_DEF=$(2).new $(LAYPNR) -exit $(CURDIR)/tools/write_def.tcl > $(3) 2>&1 \
@@ -123,7 +125,8 @@ $(FLOW_BUILD)/placed.def: $(FLOW_STAMPS)/place
 # Placed timing at the core periods of FLOW_REPORT_PERIODS, congestion and a picture
 place-report: $(FLOW_BUILD)/placed.def
 	$(foreach period,$(FLOW_REPORT_PERIODS),\
-	  REPORT_PERIOD=$(period) REPORT_CONGESTION=$(FLOW_REPORTS)/placed_congestion.rpt FLOW_DB=$(FLOW_BUILD)/placed.odb \
+	  REPORT_PERIOD=$(period) $(if $(filter-out $(FLOW_PERIOD),$(period)),,REPORT_FUNC_SDC=$(FLOW_SDC)) \
+	  REPORT_CONGESTION=$(FLOW_REPORTS)/placed_congestion.rpt FLOW_DB=$(FLOW_BUILD)/placed.odb \
 	  $(LAYPNR) -exit $(CURDIR)/flow/report_place.tcl > $(FLOW_BUILD)/timing_$(period).txt 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/timing_$(period).txt; exit 1; };)
 	@grep -h -A3 '^== placed timing' $(foreach period,$(FLOW_REPORT_PERIODS),$(FLOW_BUILD)/timing_$(period).txt)
