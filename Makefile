@@ -46,19 +46,22 @@ model:
 	$(MAKE) -C model
 
 # Hold constraints and taps to the limits on the placed design
+EARLY_OUT ?= $(BUILD)/signoff/early
 early: place
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: place
-	python3 scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def \
+	  --chains $(FLOW_BUILD)/scan_chains_placed.tsv $(addprefix --settings ,$(FLOW_SETTINGS_FILES))
 
 # Run the sign-off command's source checks
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
 
-# Everything CI runs
-ci: signoff-ci place equivalence early check-floorplan four-state scan-shift
+# Everything CI runs, with the 1 GHz grade through placement
+ci: signoff-ci place equivalence early check-floorplan four-state scan-shift \
+  1ghz-place 1ghz-equivalence 1ghz-early 1ghz-check-floorplan
 	@echo "ci: all steps passed"
 
 # Draw the small floorplan picture of the routed base for the documents

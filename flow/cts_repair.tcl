@@ -138,6 +138,9 @@ set variants {
   {3 {BUFx8 BUFx8 BUFx12f}} {3 {BUFx8 BUFx12f}}
   {4 {BUFx8 BUFx8 BUFx12f}} {4 {BUFx8 BUFx12f}}
 }
+# A revision may add variants in SRAM_BRANCH_VARIANTS, after these, so that
+# the base's choice stays as it was.
+if {[info exists ::env(SRAM_BRANCH_VARIANTS)]} { lappend variants {*}$::env(SRAM_BRANCH_VARIANTS) }
 set branches {}
 set chosen {}
 foreach variant $variants {

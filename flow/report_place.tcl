@@ -4,16 +4,19 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 4
 
 # Read the slow corner and the placed design, timed at the core period in REPORT_PERIOD (ps)
+# REPORT_FUNC_SDC names a revision's own functional constraints, which set their own period.
 set library_corners slow
 source [file dirname [info script]]/libraries.tcl
 read_db $::env(FLOW_DB)
 set ::clk_core_period $::env(REPORT_PERIOD)
-read_sdc [file dirname [info script]]/../constraints/cell_writer_func.sdc
+set constraints [file dirname [info script]]/../constraints/cell_writer_func.sdc
+if {[info exists ::env(REPORT_FUNC_SDC)]} { set constraints $::env(REPORT_FUNC_SDC) }
+read_sdc $constraints
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Summary
-puts "\n== placed timing, slow corner, func mode, clk_core at $::clk_core_period ps"
+puts "\n== placed timing, slow corner, func mode, clk_core at [get_property [get_clocks clk_core] period] ps"
 report_wns
 report_tns
 report_worst_slack -min

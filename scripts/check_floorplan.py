@@ -108,12 +108,13 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
     return settings
 
 
@@ -404,13 +405,13 @@ def main():
     parser.add_argument("--floorplan", default="build/flow/floorplan.def")
     parser.add_argument("--placed", default="build/flow/placed.def")
     parser.add_argument("--chains", default="build/flow/scan_chains_placed.tsv")
-    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--settings", action="append", help="settings files, later ones winning (default flow/config.mk)")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
 
     checker = Checker()
     try:
-        settings = read_settings(args.settings)
+        settings = read_settings(args.settings or ["flow/config.mk"])
         lefs = [os.path.join(args.platform, "lef", name) for name in (
             "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
             TAIL_BANK + ".lef", PREFETCH_RAM + ".lef")]
