@@ -2,8 +2,10 @@ Integration notes
 =================
 
 Rawlins-CW (``cell_writer``) is delivered as one hardened ASAP7 block with ten
-SRAM macros inside, in two revisions, the base at 900 MHz and the ECO revision
-at 935 MHz, which share the floorplan, pins, power grid and clock tree. A chip
+SRAM macros inside, in three revisions: the base at 900 MHz, the ECO revision
+at 935 MHz, which shares the base's floorplan, pins, power grid and clock
+tree, and the 1 GHz grade, which is laid out afresh from the same RTL inside
+the same outline, pins and supply straps (section Speed grades). A chip
 holds four copies, one for each egress quarter. The writer sits between the
 ingress crossbar on its west side, its 16 buffer banks on its east side, and the
 dequeue side to the south. The block is 148.608 um wide and 222.480 um high,
@@ -133,6 +135,57 @@ quickly enough. At full load the reset low mark leaves the dequeue side about
 If your dequeue side takes longer, raise the low mark with a configuration cell.
 
 
+Speed grades
+------------
+
+The three revisions drop into the same place in the chip. They have the same
+cell name, outline, ports, pin shapes and pin order, M7 reservation and M8 and
+M9 supply straps, so one chip floorplan serves all of them, and the same
+neighbours, resets and test rules apply. The sign-off configuration of the
+1 GHz grade holds it to the base's ports, pins, pin order, outline and M8, V8
+and M9 shapes, and that of the ECO revision holds it to the base's logic and
+clock tree as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * -
+     - Base
+     - ECO revision
+     - 1 GHz grade
+   * - ``clk_core`` period
+     - 1.111 ns
+     - 1.0695 ns
+     - 1.000 ns
+   * - Setup uncertainty of ``clk_core``
+     - 33.3 ps
+     - 33.3 ps
+     - 33.3 ps
+   * - ``clk_dq`` period
+     - 1.25 ns
+     - 1.25 ns
+     - 1.25 ns
+   * - Layout
+     - routed from the RTL
+     - the base with 39 cells resized
+     - routed afresh from the same RTL
+   * - Hand-off views
+     - ``build/handoff/base/``
+     - ``build/handoff/eco/``
+     - ``build/handoff/1ghz/``
+
+Each port keeps its share of the period, so at 1 GHz the outside gets 500 ps
+on ``arr_*``, 350 ps on ``bw_*`` and 400 ps on ``lw_*``, against 555.5,
+388.9 and 444.4 ps in the base. The ``fr_*`` budgets are those of ``clk_dq``
+and do not change. The grade's netlist, clock tree, parasitics and timing
+models are its own, so take every view of a grade from its own folder and do
+not mix them. Its scan chains have the same 16 chains and clocks as the base,
+but a different order. Its clock tree latency in the slow model is 331.6 to
+382.0 ps against the base's 337.9 to 391.7 ps, so a top level balanced for one
+grade is near the other, but time each grade with its own models.
+
+
 Routing over the block
 ----------------------
 
@@ -176,9 +229,11 @@ Hand-off views
 
 ``make handoff`` builds the views of the base revision from the routed layout
 and places them in ``build/handoff/base/``. ``make eco-handoff`` builds those
-of the ECO revision in ``build/handoff/eco/``. The two sets have the same
-files, and the ECO's timing views and constraints are at 1.0695 ns. Every
-timing view is written in a session that has one corner loaded.
+of the ECO revision in ``build/handoff/eco/``, and ``make 1ghz-handoff`` those
+of the 1 GHz grade in ``build/handoff/1ghz/``. The three sets have the same
+files, and the timing views and constraints of the ECO revision are at
+1.0695 ns and those of the grade at 1.000 ns. Every timing view is written in
+a session that has one corner loaded.
 
 .. list-table::
    :header-rows: 1

@@ -667,52 +667,67 @@ The RTL is designed for the ECO's 1.0695 ns, because the ECO may only resize,
 swap Vt and buffer. Flops are LVT, and SLVT is kept for the worst logic paths,
 since SLVT flops would save about 20 ps each, but 13,000 of them alone would
 break the cap of 25% SLVT cells. The figures below are at SS with 5% derate.
+The 1 GHz grade keeps the sign-off limits' setup uncertainty of 33.3 ps, which
+is more than 3% of its period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 58 21 21
+   :widths: 46 18 18 18
 
    * - Register to register
+     - 1 GHz (ps)
      - 935 MHz (ps)
      - 900 MHz (ps)
    * - Period
+     - 1,000.0
      - 1,069.5
      - 1,111.0
-   * - Setup uncertainty, 3% of the period
+   * - Setup uncertainty
+     - -33.3
      - -32.1
      - -33.3
    * - Clock skew
      - -40.0
      - -40.0
+     - -40.0
    * - Derate of 5% on about 200 ps of unshared clock path, launch and capture
+     - -20.0
      - -20.0
      - -20.0
    * - LVT ``SDFHx1`` setup
      - -24.0
      - -24.0
+     - -24.0
    * - Left for clock-to-output, logic and wire, derated
+     - 882.7
      - 953.4
      - 993.7
    * - The same without the 5% derate (/ 1.05)
+     - 840.7
      - 908.0
      - 946.4
    * - LVT ``SDFHx1`` clock-to-output
      - -73.0
      - -73.0
+     - -73.0
    * - Logic and wire
+     - 768
      - 835
      - 873
 
 The RTL is therefore built for about 830 ps of logic and wire on a register to
 register path, which leaves about 40 ps in the base revision. A clock gate's
 enable needs about 50 ps more setup and sees an earlier clock, so enable paths
-are budgeted at about 780 ps.
+are budgeted at about 780 ps. At 1 GHz a path has about 768 ps, 67 ps less
+than the RTL was designed for, which synthesis and layout at the new period
+must find (section 1 GHz path classes).
 
 A macro read costs 218 ps, plus 10% derate because the fake views are typical
 only, so 240 ps (estimate). A path from a tail bank's read data into the TS
-register has (953.4 - 240) / 1.05 = 679 ps, about 680 ps, of logic and wire. A
-macro input has 50 ps of setup plus 10%, 55 ps, which leaves its flop ample
-time for the hold buffers.
+register has (953.4 - 240) / 1.05 = 679 ps, about 680 ps, of logic and wire at
+935 MHz, and (882.7 - 240) / 1.05 = 612 ps at 1 GHz. A macro input has 50 ps
+of setup plus 10%, 55 ps, which leaves its flop ample time for the hold
+buffers.
 
 The expected long paths are the grouping and issue stage (compares,
 arbitration, credits and issue), the TS loop from bank data through fill and
@@ -727,6 +742,65 @@ signoff-06). Timed at 1.0695 ns it misses by 4.0 ps (-8.1 ps TNS), and the
 ECO round brings it to +9.2 ps, +15.6 ps at sign-off (run records ECO: the
 round on the clean base, and Sign-off: both revisions from one clean make
 signoff). Paths into and out of the macros in these figures are estimates.
+
+1 GHz path classes
+~~~~~~~~~~~~~~~~~~
+
+Timed at 1.000 ns with the grade's constraints, the released base layout
+misses on 685 endpoints, by up to 73.5 ps (run record 1 GHz grade: the
+released base timed at 1.000 ns). ``flow/report_path_classes.tcl`` sorts them
+into these classes. Every worst path still has LVT and RVT cells, and the base
+holds 4% SLVT against the cap of 25%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - Class
+     - Ends
+     - Worst (ps)
+     - Lever
+   * - Grouping and issue
+     - 219
+     - -73.5
+     - Synthesis at 1.000 ns, so that the compares, age checks and issue
+       decision are built for the period, and SLVT on the deepest of them
+   * - Macro read
+     - 9
+     - -70.4
+     - SLVT on the allocator's prefix adder behind the tail banks' read data,
+       and the macros' clock branches kept near the registers' mean arrival
+       so that the read launches no later than its data is needed
+   * - Tail-state loop
+     - 259
+     - -42.8
+     - Synthesis at 1.000 ns and SLVT, with the loop's one-cycle update kept
+   * - Pointer window
+     - 39
+     - -38.2
+     - Synthesis at 1.000 ns
+   * - Ports
+     - 147
+     - -32.7
+     - Synthesis and repair at 1.000 ns for the ``arr_queue`` lookups into
+       the queue enable table and the age matrix. Their inside share falls
+       to 393 ps (section Port budgets).
+   * - Configuration
+     - 12
+     - -30.7
+     - Synthesis at 1.000 ns
+   * - Bank queue enqueue
+     - 0
+     -
+     - None needed
+
+The grade needed none of the RTL. Synthesis at 1.000 ns met the period by its
+own estimate with the same area as at 1.111 ns (13,248 um2), and repair at the
+floorplan, tree and global-route stages took SLVT to 11.1% of the cells. The
+routed grade has +19.2 ps of setup slack at SS and +8.8 ps of hold slack at FF
+in the flow's report after extraction (run record 1 GHz grade: layout from
+the frozen RTL). Hold repair is as in the base, with 10 ps of margin at each
+corner.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -759,8 +833,30 @@ budget allows the registers 30 ps of spread around it. The inside share at
      - 40% of 1.25 ns, 500 ps
      - (1,250 - 500 - 37.5 - 30) / 1.05 - 73 = 577 ps from register to pin
 
+At 1 GHz the same shares of the period leave less inside, and ``clk_dq`` is
+unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Ports
+     - Outside
+     - Inside
+   * - ``arr_*`` in
+     - 50%, 500 ps
+     - (1,000 - 500 - 33.3 - 30 - 24) / 1.05 = 393 ps from pin to skid flop
+   * - ``bw_*`` out
+     - 35%, 350 ps
+     - (1,000 - 350 - 33.3 - 30) / 1.05 - 73 = 486 ps from register to pin
+   * - ``lw_*`` out
+     - 40%, 400 ps
+     - (1,000 - 400 - 33.3 - 30) / 1.05 - 73 = 438 ps from register to pin
+
 Every input lands in a flop beside its pin and every output leaves from one, so
-each share is mostly wire and one buffer.
+each share is mostly wire and one buffer. The exceptions are the
+``arr_queue`` inputs, which also look up the queue enable table and the age
+matrix before their flops, and which bind at 1 GHz.
 
 
 Size estimate
