@@ -46,3 +46,7 @@ drc-01-seed5,2026-12-20,2e8e6b1 (release build),drc,1111,,,,,0,,,"signoff --only
 drc-01-seed6,2026-12-20,2e8e6b1 (release build),drc,1111,,,,,0,,,"signoff --only drc --seed 6 on the release base GDS: PASS in 1094 s, 69 of 345 windows; stock markers 51632 in 14 rules not judged"
 mutant-02,2026-12-20,b7c6e8a (working tree),mutants,1069.5,,,,,,,,"starve forces pair reads in consecutive cycles (20 of 32): ECO draw 28 -> 29 of 30, base 29 of 30, mutant 15 caught at cycle 1295; figures unchanged"
 drc-01-eco-seed2,2026-12-20,2e8e6b1 (release build),drc,1069.5,,,,,0,,,"signoff --only drc --seed 2 on the release ECO GDS: PASS in 1382 s, 69 of 345 windows; stock markers 50003 in 15 rules not judged"
+grade-01,2026-12-21,ee94048 (released base of final-09),report,1000,-73.5,-15059,,,,15120,,"released base timed at 1.000 ns with the grade's constraints: 685 failing endpoints; grouping and issue -73.5, macro read -70.4, tail-state loop -42.8, pointer window -38.2, ports -32.7, configuration -30.7; flow report with the base's constraints at 1000 ps -70.2 ps, -12965 ps over 576"
+grade-02a,2026-12-21,0d6c566 (working tree),final,1000,11.57,0,9.30,42,0,,,"1 GHz grade from the frozen RTL; synthesis met 1000 ps by its estimate (79133 cells, same area as at 1111); skew clk_core 51.5 ps at SS with tail banks 5 and 6 early: target miss; SLVT 9.1%"
+grade-02b,2026-12-21,5a5d935,final,1000,19.15,0,8.76,38,0,15264,100926,"four more SRAM branch variants: banks 5 and 6 at +0.1 and +5.2 ps; skew clk_core 34.5 ps and clk_dq 23.5 ps at SS; SLVT 11.1%; 7728 hold buffers; own checks passed"
+signoff-1ghz-01,2026-12-21,5a5d935,signoff,1000,13.4,0,9.5,,0,15264,100926,"SIGNOFF PASS with --record (29 passed; 56 min); skew 32.4 ps; port skew 19.9 ps; drop 1.88% VDD and 2.36% VSS (estimate); 107.9 mW (estimate); frozen 7 of 7; 29 of 30 mutants"
