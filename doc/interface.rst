@@ -26,8 +26,8 @@ Every transfer takes place at a rising edge of the clock named for its port.
      - Period
      - Clocks
    * - ``clk_core``
-     - 900 MHz, and 935 MHz in the ECO revision
-     - 1.111 ns, 1.0695 ns
+     - 900 MHz, 935 MHz in the ECO revision, 1 GHz in the 1 GHz grade
+     - 1.111 ns, 1.0695 ns, 1.000 ns
      - Arrival lanes, bank writes, link records and every unit of the core
    * - ``clk_dq``
      - 800 MHz, asynchronous to ``clk_core``
@@ -621,7 +621,10 @@ Performance
 -----------
 
 The testbench checks these figures. A cell counts when its bank write leaves on
-``bw_*``. The measured column gives the results on commit ``bcab52b``.
+``bw_*``. The measured column gives the results on commit ``bcab52b`` at the
+base period. At 1.000 ns, where ``clk_dq`` refills more slowly for each core
+cycle, the workload gives 7.407 cells a cycle and the other two figures are
+unchanged (run signoff-1ghz-01).
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,8 @@ traffic manager. A chip holds four of them, one for each quarter of 32 ports of
 links each into its queue, and writes it to one of 16 buffer banks. Queues are
 linked lists of four-cell blocks, and the dequeue side supplies free blocks.
 The writer is one flat block, ``cell_writer``, in ASAP7 with ten SRAM macros. It
-closes at 900 MHz, and a timing ECO of the routed design runs it at 935 MHz.
+closes at 900 MHz, and a timing ECO of the routed design runs it at 935 MHz. A
+1 GHz grade is laid out afresh from the same RTL in the same outline and pins.
 
 The ports, the configuration registers and every rule that you can observe at
 the ports are given in the interface specification. This document describes
@@ -21,8 +22,7 @@ document, section Running the models). Synthesis gives 79,169 cells at depth 1
 the fixed die (run record Final: supply grid over the tail banks and a full M7
 reservation) and passes the sign-off command (run record Sign-off: base
 revision passes). The ECO revision is described in the run record ECO: first
-timing round to 935 MHz. The clock skew aim of 40 ps with the SRAM clocks is
-not met (section Clock trees).
+timing round to 935 MHz, and the 1 GHz grade in section Revisions.
 Figures called planned come from the plan and were not measured, and figures
 marked *estimate* rest on the fake SRAM views.
 
@@ -943,6 +943,49 @@ repaired in routed passes).
      - 0
      - 39 cells resized, 7 of them moved, no cell added, 0.04% of the
        instances, in one pass; no hold miss at FF
+
+
+The 1 GHz grade, ``cell_writer_1ghz``, runs ``clk_core`` at 1.000 ns with
+``clk_dq`` unchanged, in the same modes. It is synthesized and laid out afresh
+from the frozen RTL with the base's floorplan, power grid, scan and clock
+scripts, and its settings in ``flow/config_1ghz.mk`` change only its
+constraints and the choice of SRAM clock branches. Its ports, pin shapes, pin
+order, outline and M8 and M9 grid are those of the base, which its sign-off
+configuration holds it to. Its cells, placement, clock tree and wires are its
+own. Section 1 GHz path classes gives what each path class needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure at sign-off
+     - Base
+     - ECO revision
+     - 1 GHz grade
+   * - Setup slack at SS (ps)
+     - +31.3
+     - +15.6
+     - +13.4
+   * - Hold slack at FF (ps)
+     - +8.7
+     - +8.7
+     - +9.5
+   * - SLVT share of cells
+     - 4.0%
+     - 4.0%
+     - 11.1%
+   * - ``clk_core`` skew at SS, registers and SRAM clock pins (ps)
+     - 39.6
+     - 39.6
+     - 34.5
+   * - Static drop, worst rail (estimate)
+     - 1.52%
+     - 1.54%
+     - 2.36%
+
+The base and ECO figures come from runs release-01 and release-eco-01, those
+of the grade from run signoff-1ghz-01, and the skew and SLVT share from the
+target check on each final layout.
 
 
 Verification
