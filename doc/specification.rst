@@ -794,6 +794,13 @@ holds 4% SLVT against the cap of 25%.
      -
      - None needed
 
+Placement density (0.60) and the macro pin bands, wide enough for five hold
+buffers on each macro input, stay as in the base, because no class is limited
+by wire length or crowding: the grade's global route leaves 38 gcell edges
+over capacity, where the base's left 42. Hold repair also stays as in the
+base. The one tree setting that differs chooses the SRAM clock branches
+(section Revisions).
+
 The grade needed none of the RTL. Synthesis at 1.000 ns met the period by its
 own estimate with the same area as at 1.111 ns (13,248 um2), and repair at the
 floorplan, tree and global-route stages took SLVT to 11.1% of the cells. The
