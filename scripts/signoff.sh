@@ -53,32 +53,44 @@ start_run() {
   running_pid=$!
 }
 
-# Build a revision, start its sign-off run and check its final layout
-revision() {
+# Build a revision's layout and views
+declare -A built
+build() {
   local name=$1
-  local config=$2
-  local build=$3
-  local checks=$4
-  if step "$name-build" make $build; then
-    start_run "$name" "$config"
-    step "$name-checks" make -k $checks || :
-  else
-    failed+=("$name-signoff")
+  local targets=$2
+  if step "$name-build" make $targets; then
+    built[$name]=1
   fi
 }
 
-# Base revision at 900 MHz
-revision cell_writer signoff/cell_writer.toml "final handoff" base-checks
+# Start a built revision's sign-off run, then check its final layout
+sign() {
+  local name=$1
+  local config=$2
+  local checks=$3
+  if [ -z "${built[$name]:-}" ]; then
+    failed+=("$name-signoff")
+    return
+  fi
+  start_run "$name" "$config"
+  step "$name-checks" make -k $checks || :
+}
 
-# Timing ECO at 935 MHz
-revision cell_writer_eco signoff/cell_writer_eco.toml "eco eco-handoff" eco-checks
+# Base revision at 900 MHz
+build cell_writer "final handoff"
+sign cell_writer signoff/cell_writer.toml final-checks
+
+# Timing ECO at 935 MHz and the 1 GHz grade, built while the base is signed off
+build cell_writer_eco "eco eco-handoff"
+build cell_writer_1ghz "1ghz-final 1ghz-handoff"
 
 # Released layouts rebuilt unchanged
 # The GDS is left out, because it carries the date it was written.
 step released-1.0 md5sum -c runs/release-1.0.md5 || :
 
-# 1 GHz grade
-revision cell_writer_1ghz signoff/cell_writer_1ghz.toml "1ghz-final 1ghz-handoff" 1ghz-final-checks
+# Sign-off runs of the ECO revision and the grade
+sign cell_writer_eco signoff/cell_writer_eco.toml eco-checks
+sign cell_writer_1ghz signoff/cell_writer_1ghz.toml 1ghz-final-checks
 
 # Power by class of each revision that was signed off
 finish_run
