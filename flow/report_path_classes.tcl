@@ -48,7 +48,9 @@ proc class_of {start end} {
 }
 
 # Group the failing setup endpoints by class, then by start and end block
-set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+# REPORT_SLACK_MAX (ps) counts the endpoints below that slack instead, to show the nearest classes of a layout that meets.
+set slack_max [expr {[info exists ::env(REPORT_SLACK_MAX)] ? $::env(REPORT_SLACK_MAX) : 0}]
+set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max]
 set classes {}
 set blocks {}
 foreach path $paths {
@@ -64,13 +66,13 @@ foreach path $paths {
 }
 
 # Print both tables, worst first
-puts "\n== failing setup endpoints by class at SS, clk_core at [get_property [get_clocks clk_core] period] ps"
-puts [format "%-24s %8s %10s %12s" class endpoints "worst ps" "TNS ps"]
+puts "\n== setup endpoints below $slack_max ps by class at SS, clk_core at [get_property [get_clocks clk_core] period] ps"
+puts [format "%-24s %8s %10s %12s" class endpoints "worst ps" "sum ps"]
 foreach {key value} [lsort -stride 2 -real -index {1 1} $classes] {
   puts [format "%-24s %8d %10.1f %12.1f" $key {*}$value]
 }
-puts "[llength $paths] failing setup endpoints"
-puts "\n== failing setup endpoints by class, start block and end block"
+puts "[llength $paths] setup endpoints below $slack_max ps"
+puts "\n== setup endpoints below $slack_max ps by class, start block and end block"
 foreach {key value} [lsort -stride 2 -real -index {1 1} $blocks] {
   puts [format "%-100s %6d %8.1f %10.1f" $key {*}$value]
 }
