@@ -207,9 +207,11 @@ measured from those pins, is within 2.5% of the supply on each rail. The drop of
 your grid from the bumps to the block's pins adds to it, so your share is your
 chip's budget less 2.5%. With a chip budget of 5% on each rail, for example, the
 top's grid may drop at most 2.5% at the block's pins. The sign-off runs of the
-workload give 98.1 mW for the base revision and 101.0 mW for the ECO
-revision, with 1.5 mW for each of the ten SRAM macros, and a drop of 1.52%
-and 1.54% (runs release-01 and release-eco-01, estimates).
+workload give 98.1 mW for the base revision, 101.0 mW for the ECO revision
+and 107.9 mW for the 1 GHz grade, with 1.5 mW for each of the ten SRAM
+macros, and a drop of 1.52%, 1.54% and 2.36% (runs release-02,
+release-eco-02 and release-1ghz-01, estimates). All three stay within the
+block's 2.5%, so the top's share is the same for every grade.
 
 
 Test

@@ -50,3 +50,6 @@ grade-01,2026-12-21,ee94048 (released base of final-09),report,1000,-73.5,-15059
 grade-02a,2026-12-21,0d6c566 (working tree),final,1000,11.57,0,9.30,42,0,,,"1 GHz grade from the frozen RTL; synthesis met 1000 ps by its estimate (79133 cells, same area as at 1111); skew clk_core 51.5 ps at SS with tail banks 5 and 6 early: target miss; SLVT 9.1%"
 grade-02b,2026-12-21,5a5d935,final,1000,19.15,0,8.76,38,0,15264,100926,"four more SRAM branch variants: banks 5 and 6 at +0.1 and +5.2 ps; skew clk_core 34.5 ps and clk_dq 23.5 ps at SS; SLVT 11.1%; 7728 hold buffers; own checks passed"
 signoff-1ghz-01,2026-12-21,5a5d935,signoff,1000,13.4,0,9.5,,0,15264,100926,"SIGNOFF PASS with --record (29 passed; 56 min); skew 32.4 ps; port skew 19.9 ps; drop 1.88% VDD and 2.36% VSS (estimate); 107.9 mW (estimate); frozen 7 of 7; 29 of 30 mutants"
+release-02,2026-12-21,fea906d (clean clone),signoff,1111,31.3,0,8.7,,0,15120,99445,"make signoff --release of three revisions, exit 0 in 2 h 53 min: base SIGNOFF PASS (29 passed; 55 min); record 19 of 19; released-1.0 checksums matched"
+release-eco-02,2026-12-21,fea906d (clean clone),signoff,1069.5,15.6,0,8.7,,0,15120,99445,"same make signoff: ECO SIGNOFF PASS (30 passed; 52 min); record 19 of 19; mutant 15 caught, 29 of 30"
+release-1ghz-01,2026-12-21,fea906d (clean clone),signoff,1000,13.4,0,9.5,,0,15264,100926,"same make signoff: 1 GHz grade SIGNOFF PASS (30 passed; 59 min); record 19 of 19; layout equal to signoff-1ghz-01's; drop 2.36% VSS (estimate)"

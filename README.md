@@ -13,12 +13,24 @@ and supply grid.
 
 ![Floorplan of the routed base revision](doc/images/cell_writer_floorplan.png)
 
-RELEASE_STATUS
+Rawlins-CW 1.1 is signed off on all three revisions with the release bars. In
+a clean clone of commit `fea906d` with no `build/`,
+`make signoff SIGNOFF_ARGS=--release` rebuilt the base, the ECO revision and
+the 1 GHz grade from the RTL to GDS, passed every own check on each final
+layout, found the released 1.0 layouts rebuilt byte for byte, and ran the
+three sign-off runs with `--release`, one after the other. All three ended in
+`SIGNOFF PASS` (runs `release-02`, `release-eco-02` and `release-1ghz-01`,
+run record Release 1.1), and their `record` checks found every main figure
+within 2% of the committed sign-off figures. The tag `v1.1` marks the commit
+that adds those runs' records; the commits after `fea906d` change only
+documents, run records and a report script that no build step runs. The
+items under Open below remain.
 
 ## Targets and results
 
-The base and ECO figures come from the release run of 1.1 unless the last
-column names another run, and so do those of the 1 GHz grade. The run records
+Every figure comes from the release run of 1.1 (runs release-02,
+release-eco-02 and release-1ghz-01, their own checks and hand-off read-back)
+unless the last column names another run. The run records
 are in `runs/`. Timing, power and drop figures that rest on the fake SRAM
 views, which are typical only and abstract, are estimates.
 
@@ -65,12 +77,57 @@ macro on top. The logic is about 34 mW in the base and 39 mW in the grade.
 | Clock gates (184) | 0.2 | 0.2 | 0.2 |
 | Total | 98.1 | 101.0 | 107.9 |
 
-The figures are those of runs release-01, release-eco-01 and signoff-1ghz-01,
-on the same layouts as the 1.1 release runs.
+The figures are those of the 1.1 release runs, which equal those of runs
+release-01, release-eco-01 and signoff-1ghz-01 on the same layouts.
 
 ## Status
 
-STATUS_BODY
+The RTL is frozen at commit `bcab52b` (bank queue depth 1), and the outline
+at 148.608 x 222.480 um with a core margin of 1.08 um. The 1 GHz grade needed
+no RTL change. The released base, timed at 1.000 ns, misses by up to 73.5 ps
+in six path classes (run grade-01). Synthesis at 1.000 ns and repair at each
+stage took the grade to +19.2 ps in the flow's report after extraction, and
+one clock tree setting moved two tail banks' clock branches into the
+registers' spread (run grade-02). The paths that limit it are the
+`arr_queue` inputs into the queue enable lookup (`drop`, `packet_keep`),
++13.4 ps at sign-off, which keep 393 ps of the period inside the block, and
+then the tail banks' read data into the allocator (+33.5 ps). Every other
+class has more than 40 ps (`flow/report_path_classes.tcl` with
+`REPORT_SLACK_MAX=40` on the grade's final layout).
+
+`make signoff` builds the three revisions, runs the own checks on each final
+layout, checks that the released layouts rebuild unchanged, and runs the
+three sign-off runs one after the other, because two side by side took more
+than the machine's 47 GB. It fails only at the end with the list of failed
+steps. `SIGNOFF_ARGS=--release` makes them release runs, which compare their
+figures with the committed ones; `SIGNOFF_ARGS=--record` writes those figures
+after a change that moves them.
+
+Open:
+
+- The grade's static drop is 2.36% on VSS against 2.5%, at a short row
+  beside the prefetch macros where two SRAM clock branch buffers stand. The
+  base's worst point is the same row (1.52%). No fix was tried.
+- The skew of `clk_core` in the base and ECO revisions meets its 40 ps target
+  by only 0.4 ps at SS.
+- The grade keeps the limits' setup uncertainty of 33.3 ps, as the ECO
+  revision does, which is stricter than the 30 ps that 3% of its period gives.
+- Sign-off's `drc` judges a sample of the die's 10 um windows, as the tool
+  does by default (69 of 345). ASAP7 has no LVS device deck, so `lvs` traces
+  metal to the cells' pins. SRAM figures are estimates on fake views.
+- The protocol models were written alongside the RTL, not before it.
+- The cell count after layout is about twice the plan's 50,000 (the router
+  crossbar, the write-back buffer and the queue enable table with its eight
+  write and lookup ports).
+- `duplicates` still lists shape-alike runs in the RTL, the Murphi models and
+  the report scripts, and the setup lines shared by the three simulation and
+  proof scripts.
+- The fresh-pointer forms of the `reset_core`, `reset_dq` and `mixed` runs
+  left CI when those runs took on block recycling (the testbench allows twelve
+  runs); `reset_close` still resets with fresh pointers. The testbench is now
+  held as released, and no fault was found in it this release.
+- CI took 23.5 minutes in a fresh clone beside a sign-off run, above its aim
+  of 20 minutes; the grade adds about five of them.
 
 ## Working with the repository
 
@@ -95,7 +152,7 @@ You need these tools on the path:
 | `make eco` | The timing ECO of the routed base to 935 MHz, to GDS, under `build/eco/` |
 | `make 1ghz-final` | The 1 GHz grade to GDS under `build/1ghz/`; any flow or check target takes the prefix `1ghz-` (`1ghz-place`, `1ghz-handoff`, `1ghz-final-checks`) |
 | `make handoff`, `make eco-handoff`, `make 1ghz-handoff` | GDS, LEF, Liberty and SPEF by corner, netlist and stand-alone SDC by mode and corner of each revision under `build/handoff/`, read back against the outline and port budgets |
-| `make signoff` | All three revisions to GDS, the own checks on each, the checksums of the released layouts, a whole sign-off run of each one after the other, and power by class (`scripts/signoff.sh`; RELEASE_TIME) |
+| `make signoff` | All three revisions to GDS, the own checks on each, the checksums of the released layouts, a whole sign-off run of each one after the other, and power by class (`scripts/signoff.sh`; 2 h 53 min in the 1.1 release run, against 1 h 46 min to 3 h 25 min for the two revisions of 1.0) |
 | `make mutant-proof` | The proof that the surviving mutant changes no output (outside CI) |
 | `make floorplan-picture` | The floorplan picture above, from the routed base |
 
