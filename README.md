@@ -126,8 +126,9 @@ Open:
   left CI when those runs took on block recycling (the testbench allows twelve
   runs); `reset_close` still resets with fresh pointers. The testbench is now
   held as released, and no fault was found in it this release.
-- CI took 23.5 minutes in a fresh clone beside a sign-off run, above its aim
-  of 20 minutes; the grade adds about five of them.
+- CI took 22 minutes in a fresh clone of the release commit with nothing
+  else running (23.5 beside a sign-off run), above its aim of 20 minutes; the
+  grade adds about five of them.
 
 ## Working with the repository
 
