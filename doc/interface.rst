@@ -26,7 +26,7 @@ Every transfer takes place at a rising edge of the clock named for its port.
      - Period
      - Clocks
    * - ``clk_core``
-     - 900 MHz, 935 MHz in the ECO revision, 1 GHz in the 1 GHz grade
+     - 900 MHz, 935 MHz in the ECO revisions, 1 GHz in the 1 GHz grade
      - 1.111 ns, 1.0695 ns, 1.000 ns
      - Arrival lanes, bank writes, link records and every unit of the core
    * - ``clk_dq``
@@ -261,8 +261,12 @@ The ingress crossbar must keep to these rules:
 * All cells of a packet arrive on one lane and carry the same ``arr_queue``.
   The first cell has ``arr_sop`` set and the last has ``arr_eop`` set. A
   one-cell packet has both. Packets on other lanes may interleave with it.
-* A data descriptor never carries ``8'hC5`` in ``arr_desc[63:56]``, because that
-  value marks a configuration cell.
+* In the revisions of releases 1.0 and 1.1 (``cell_writer``,
+  ``cell_writer_eco`` and ``cell_writer_1ghz``), a data descriptor never
+  carries ``8'hC5`` in ``arr_desc[63:56]``, because that value marks a
+  configuration cell in every cell. In ``cell_writer_config_eco`` only a
+  one-cell packet can be a configuration cell, so the cells of longer packets
+  may carry any descriptor.
 
 A lane samples the enable of the packet's queue at the cell with ``arr_sop`` and
 keeps that decision until the cell with ``arr_eop``. A packet of a disabled
@@ -389,12 +393,35 @@ condition. You may send words whenever ``fr_ready`` is 1, whatever
 Configuration
 -------------
 
-A configuration cell is an arrival cell with ``arr_desc[63:56]`` equal to
-``8'hC5``. It is accepted like any cell, whatever its ``arr_sop``, ``arr_eop``
-and ``arr_queue``, which are ignored. The lane consumes it, so it causes no bank
-write and no link record, and it does not change the lane's packet state. It
-may therefore come between the cells of a packet on the same lane.
-``arr_desc[55:48]`` selects the register.
+Configuration cells travel on the arrival lanes. Which cells are configuration
+cells depends on the revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Revision
+     - Configuration cell
+   * - ``cell_writer``, ``cell_writer_eco``, ``cell_writer_1ghz``
+       (releases 1.0 and 1.1)
+     - Any cell with ``arr_desc[63:56]`` equal to ``8'hC5``, whatever its
+       ``arr_sop`` and ``arr_eop``
+   * - ``cell_writer_config_eco`` (release 1.2)
+     - A one-cell packet with ``arr_desc[63:56]`` equal to ``8'hC5``: both
+       ``arr_sop`` and ``arr_eop`` are 1
+
+In ``cell_writer_config_eco`` every other cell is a data cell, whatever its
+top descriptor byte, and follows the packet rules of the section Packets. A
+cell with ``8'hC5`` and ``arr_sop`` alone starts a packet and samples its
+queue's enable, one with ``arr_eop`` alone ends the open packet, and one with
+neither is the middle cell of the open packet or, with no open packet, is
+dropped.
+
+A configuration cell is accepted like any cell, and its ``arr_queue`` is
+ignored. The lane consumes it, so it causes no bank write and no link record,
+and it does not change the lane's packet state. It may therefore come between
+the cells of a packet on the same lane. ``arr_desc[55:48]`` selects the
+register.
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +634,27 @@ Where it says that the order is free, the testbench must accept any order.
        configuration cell on the packet's own lane leaves the packet open.
    * - Two configuration cells on one register in one cycle
      - The higher lane wins.
+   * - A cell with ``8'hC5`` in ``arr_desc[63:56]`` and ``arr_sop`` alone, as
+       the first cell of a packet
+     - ``cell_writer_config_eco``: a data cell that starts a packet and samples
+       its queue's enable. Earlier revisions: a configuration cell, and the
+       lane's packet state stays as it was.
+   * - A cell with ``8'hC5``, neither flag, as a middle cell of an open packet
+     - ``cell_writer_config_eco``: a data cell of that packet. Earlier
+       revisions: a configuration cell, and the packet stays open.
+   * - A cell with ``8'hC5`` and ``arr_eop`` alone, as the last cell of an
+       open packet
+     - ``cell_writer_config_eco``: a data cell that ends the packet. Earlier
+       revisions: a configuration cell, and the packet stays open.
+   * - A cell with ``8'hC5`` and ``arr_sop`` alone or ``arr_eop`` alone, or
+       neither, on a lane with no open packet
+     - ``cell_writer_config_eco``: with ``arr_sop``, a data cell that starts
+       a packet (and, with ``arr_eop`` too, a configuration cell); without it,
+       a data cell that is dropped. Earlier revisions: a configuration cell.
+   * - A one-cell packet with ``8'hC5`` between the cells of a packet on its
+       lane
+     - A configuration cell in every revision. The packet stays open, and
+       its next cell continues it.
    * - Core reset alone, refill reset alone, both
      - As in the section Reset.
    * - First cycle after each reset
