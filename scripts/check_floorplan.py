@@ -108,6 +108,45 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def read_macros(path):
+    """Master, status, place (um) and orientation of each SRAM macro in a DEF"""
+    macros = {}
+    units = None
+    inside = ended = False
+    statement = ""
+    with open(path) as layout:
+        for line in layout:
+            if not inside:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                inside = re.match(r"COMPONENTS\s+\d+\s*;", line) is not None
+                continue
+            if line.startswith("END COMPONENTS"):
+                ended = True
+                break
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
+            if not match:
+                raise ValueError("%s: unparsed component %r" % (path, statement.strip()[:80]))
+            name, master = match.groups()
+            if master in (TAIL_BANK, PREFETCH_RAM):
+                if units is None:
+                    raise ValueError("%s has no UNITS line ahead of its components" % path)
+                place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+                if place:
+                    status, x, y, orient = place.groups()
+                    macros[unescape(name)] = (master, status, int(x) / units, int(y) / units, orient)
+                else:
+                    macros[unescape(name)] = (master, "UNPLACED", None, None, None)
+            statement = ""
+    if not ended:
+        raise ValueError("%s has no whole COMPONENTS section" % path)
+    return macros
+
+
 def read_settings(paths):
     settings = {}
     for path in paths:
@@ -257,6 +296,52 @@ def check_macros(checker, layout, settings, sizes, inputs):
                   "bands %.2f to %.2f um%s" % (min(widths or [0]), max(widths or [0]), ", too narrow: %s" % narrow if narrow else ""))
 
 
+def check_macros_like(checker, path, macros, base_path, base):
+    if not base:
+        checker.check("macros as in the base", False, "no SRAM macros in %s" % base_path)
+        return
+    counts = ", ".join("%d %s" % (sum(1 for macro in macros.values() if macro[0] == master), master)
+                       for master in (TAIL_BANK, PREFETCH_RAM))
+    missing = sorted(set(base) - set(macros))
+    extra = sorted(set(macros) - set(base))
+    detail = "%d in %s (%s), %d in %s" % (len(macros), path, counts, len(base), base_path)
+    if missing:
+        detail += ", missing %s" % ", ".join(missing[:3])
+    if extra:
+        detail += ", not in the base %s" % ", ".join(extra[:3])
+    checker.check("macro names as in the base", macros and not missing and not extra, detail)
+
+    # Compare the macros that both layouts hold
+    common = sorted(set(base) & set(macros))
+    if not common:
+        for name in ("macro places as in the base", "macro orientations as in the base", "macros FIXED as in the base"):
+            checker.check(name, False, "no macro of the base in %s" % path)
+        return
+    moved = []
+    turned = []
+    loose = []
+    for name in common:
+        master, status, x, y, orient = macros[name]
+        base_master, base_status, base_x, base_y, base_orient = base[name]
+        if master != base_master:
+            moved.append("%s is %s, %s in the base" % (name, master, base_master))
+        elif x is None or base_x is None:
+            moved.append("%s %s, %s in the base" % (name, status, base_status))
+        elif abs(x - base_x) > 1e-6 or abs(y - base_y) > 1e-6:
+            moved.append("%s at (%.3f, %.3f), (%.3f, %.3f) in the base" % (name, x, y, base_x, base_y))
+        if orient != base_orient:
+            turned.append("%s %s, %s in the base" % (name, orient, base_orient))
+        if base_status == "FIXED" and status != "FIXED":
+            loose.append("%s %s" % (name, status))
+    fixed = sum(1 for name in common if base[name][1] == "FIXED")
+    checker.check("macro places as in the base", not moved,
+                  "moved: %s" % "; ".join(moved[:3]) if moved else "%d at the same (x, y)" % len(common))
+    checker.check("macro orientations as in the base", not turned,
+                  "turned: %s" % "; ".join(turned[:3]) if turned else "%d in the same orientation" % len(common))
+    checker.check("macros FIXED as in the base", not loose,
+                  "not FIXED: %s" % "; ".join(loose[:3]) if loose else "%d FIXED in the base, all FIXED here" % fixed)
+
+
 def pin_side(layout, pin):
     layer, x, y, use = pin
     left, bottom, right, top = layout.die
@@ -400,14 +485,47 @@ def check_scan(checker, layout, chains_path):
     checker.check("chains follow the report", not broken, "broken: %s" % broken[:3] if broken else "all sixteen from scan_in to scan_out")
 
 
+def check_layout(args):
+    checker = Checker()
+    try:
+        print("check: reading the macros of %s" % args.macros_like, flush=True)
+        base = read_macros(args.macros_like)
+        print("check: reading the macros of %s" % args.layout, flush=True)
+        macros = read_macros(args.layout)
+    except (OSError, ValueError) as error:
+        checker.check("inputs", False, str(error))
+        return 1
+
+    print("check: macros of %s" % args.layout, flush=True)
+    check_macros_like(checker, args.layout, macros, args.macros_like, base)
+    print("check: not run in this call, as --layout gives no floorplan, placed DEF or chain report: "
+          "outline, macro rules, pins, layers and scan", flush=True)
+    print("check: %d failed" % checker.failures, flush=True)
+    return 1 if checker.failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--floorplan", default="build/flow/floorplan.def")
-    parser.add_argument("--placed", default="build/flow/placed.def")
-    parser.add_argument("--chains", default="build/flow/scan_chains_placed.tsv")
+    parser.add_argument("--floorplan", help="floorplan DEF (default build/flow/floorplan.def)")
+    parser.add_argument("--placed", help="placed DEF (default build/flow/placed.def)")
+    parser.add_argument("--chains", help="scan chain report (default build/flow/scan_chains_placed.tsv)")
     parser.add_argument("--settings", action="append", help="settings files, later ones winning (default flow/config.mk)")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    parser.add_argument("--macros-like", help="DEF of the base revision, whose SRAM macro places the layout must keep")
+    parser.add_argument("--layout", help="final DEF to check for the macros alone, with --macros-like")
     args = parser.parse_args()
+
+    if args.layout:
+        given = [flag for flag, value in (("--floorplan", args.floorplan), ("--placed", args.placed),
+                                          ("--chains", args.chains), ("--settings", args.settings)) if value]
+        if given:
+            parser.error("--layout checks the macros alone and takes no %s" % ", ".join(given))
+        if not args.macros_like:
+            parser.error("--layout needs --macros-like")
+        return check_layout(args)
+    args.floorplan = args.floorplan or "build/flow/floorplan.def"
+    args.placed = args.placed or "build/flow/placed.def"
+    args.chains = args.chains or "build/flow/scan_chains_placed.tsv"
 
     checker = Checker()
     try:
@@ -420,6 +538,11 @@ def main():
         floorplan = Def(args.floorplan)
         print("check: reading %s" % args.placed, flush=True)
         placed = Def(args.placed)
+        if args.macros_like:
+            print("check: reading the macros of %s" % args.macros_like, flush=True)
+            base = read_macros(args.macros_like)
+            floorplan_macros = read_macros(args.floorplan)
+            placed_macros = read_macros(args.placed)
     except (OSError, ValueError, KeyError) as error:
         checker.check("inputs", False, str(error))
         return 1
@@ -427,8 +550,12 @@ def main():
     print("check: floorplan", flush=True)
     check_outline(checker, floorplan, settings, sizes)
     check_macros(checker, floorplan, settings, sizes, inputs)
+    if args.macros_like:
+        check_macros_like(checker, args.floorplan, floorplan_macros, args.macros_like, base)
     print("check: placed design", flush=True)
     check_macros(checker, placed, settings, sizes, inputs)
+    if args.macros_like:
+        check_macros_like(checker, args.placed, placed_macros, args.macros_like, base)
     check_pins(checker, placed)
     check_layers(checker, placed, settings)
     check_scan(checker, placed, args.chains)

@@ -6,6 +6,8 @@ import math
 import re
 import sys
 
+import numpy
+
 SLVT_MAX = 0.25
 UTILIZATION_TARGET = 0.46
 UTILIZATION_WINDOW = 0.03
@@ -13,6 +15,16 @@ SKEW_MAX_PS = 40.0
 M7_SHARE_MIN = 1.0 / 3.0
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TARGETS = ["slvt", "utilization", "clocks", "m7"]
+OPTIONAL_TARGETS = ["spares"]
+
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(.+)$")
+SPARE_GATES = ["INV", "BUF", "NAND2", "NOR2", "AOI21", "OAI21", "XOR2", "AO22"]
+SPARE_TIES = ["TIELO", "TIEHI"]
+SPARE_KIND = re.compile(r"^(%s)x" % "|".join(SPARE_GATES + SPARE_TIES))
+SPARE_REACH_UM = 20.0
+SPARE_SAMPLE_UM = 0.5
+ROW_HEIGHT_UM = 0.27
+SUPPLY_PINS = {"VDD", "VSS"}
 
 
 class Miss(Exception):
@@ -22,6 +34,15 @@ class Miss(Exception):
 def report(name, passed, figure, limit):
     print("%s  %-22s %-58s limit %s" % ("PASS" if passed else "FAIL", name, figure, limit), flush=True)
     return passed
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def listed(items, shown=3):
+    text = "; ".join(items[:shown])
+    return text + ("; and %d more" % (len(items) - shown) if len(items) > shown else "")
 
 
 # Netlist
@@ -102,6 +123,36 @@ def read_lef(paths):
     return sizes, spacers, directions
 
 
+def read_cells(paths):
+    """Width and height (um) and signal pin directions of each LEF macro"""
+    boxes = {}
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    pins[macro] = {}
+                elif macro is None:
+                    continue
+                elif words[0] == "END" and len(words) == 2:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "SIZE" and pin is None:
+                    boxes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "DIRECTION" and pin:
+                    pins[macro][pin] = words[1]
+    return boxes, pins
+
+
 def def_sections(path, wanted):
     """Yield (section, statement) for the statements of the wanted sections, and ("", line) outside them"""
     section = None
@@ -125,7 +176,7 @@ def def_sections(path, wanted):
 
 
 class Layout:
-    def __init__(self, path):
+    def __init__(self, path, spares=False):
         self.path = path
         self.units = None
         self.die = None
@@ -134,10 +185,15 @@ class Layout:
         self.components = []
         self.blockages = []
         self.wires = []
+        self.sections = set()
+        self.masters = {}
+        self.spares = {}
+        self.connections = {}
         point = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)"
         wire = re.compile(r"(?:ROUTED|NEW|FIXED|COVER)\s+M7\s+(?:(\d+)\s+)?(?:\+\s+SHAPE\s+\w+\s+)?" + point
                           + r"(?:\s*" + point + r")?")
         for section, text in def_sections(path, {"COMPONENTS", "BLOCKAGES", "NETS", "SPECIALNETS"}):
+            self.sections.add(section)
             if section == "":
                 self.read_header(text)
             elif section == "COMPONENTS":
@@ -145,11 +201,17 @@ class Layout:
                 if len(words) < 3 or words[0] != "-":
                     raise Miss("%s: unparsed component %r" % (path, text.strip()[:80]))
                 self.components.append(words[2])
+                if spares:
+                    self.read_component(words, text)
             elif section == "BLOCKAGES":
                 match = re.search(r"-\s+LAYER\s+(\S+).*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
                 if match:
                     self.blockages.append((match.group(1), [int(value) for value in match.groups()[1:]]))
-            elif " M7 " in text:
+            else:
+                if spares and section == "NETS" and "spare_" in text:
+                    self.read_connections(text)
+                if " M7 " not in text:
+                    continue
                 special = section == "SPECIALNETS"
                 for found in wire.finditer(text):
                     width, x1, y1, x2, y2 = found.groups()
@@ -180,6 +242,23 @@ class Layout:
                 raise Miss("%s: unparsed TRACKS line %r" % (self.path, line.strip()))
             axis, start, count, step, layer = match.groups()
             self.tracks[(layer, axis)] = (int(start), int(count), int(step))
+
+    def read_component(self, words, text):
+        name = unescape(words[1])
+        self.masters[name] = words[2]
+        if not name.startswith("spare_"):
+            return
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", text)
+        if not place:
+            raise Miss("%s: spare cell %s is not placed" % (self.path, name))
+        self.spares[name] = (words[2], int(place.group(1)), int(place.group(2)), place.group(3))
+
+    def read_connections(self, text):
+        head = re.match(r"\s*-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)", text)
+        if not head:
+            raise Miss("%s: unparsed net %r" % (self.path, text.strip()[:80]))
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.group(2))
+        self.connections[unescape(head.group(1))] = [(unescape(inst), pin) for inst, pin in pins]
 
 
 def check_utilization(layout, sizes, spacers):
@@ -262,6 +341,161 @@ def check_m7(layout, directions):
                   % math.ceil(count * M7_SHARE_MIN))
 
 
+def spare_kind(master):
+    match = SPARE_KIND.match(master)
+    return match.group(1) if match else None
+
+
+def box_gaps(lows, highs, values):
+    """Gap from each value to each interval, zero inside it"""
+    return numpy.maximum(lows - values[:, None], values[:, None] - highs).clip(min=0.0)
+
+
+def box_distances(corners, xs, y):
+    """Distance from each point (x, y) to each box (x1, y1, x2, y2)"""
+    dx = box_gaps(corners[:, 0], corners[:, 2], xs)
+    dy = box_gaps(corners[:, 1], corners[:, 3], numpy.array([y]))
+    return numpy.sqrt(dx * dx + dy * dy)
+
+
+def group_spares(layout, boxes):
+    """Cluster of each spare cell, the cells of each cluster, and the misnamed spare cells"""
+    owner = {}
+    clusters = {}
+    misnamed = []
+    for name, (master, x, y, orient) in sorted(layout.spares.items()):
+        match = SPARE_NAME.match(name)
+        if not match:
+            misnamed.append(name)
+            continue
+        if master not in boxes:
+            raise Miss("no LEF for %s of %s" % (master, name))
+        owner[name] = "spare_%s_%s" % match.groups()[:2]
+        clusters.setdefault(owner[name], []).append(name)
+    if not clusters:
+        raise Miss("no spare_<column>_<row>_<kind> cells in %s" % layout.path)
+    return owner, clusters, misnamed
+
+
+def check_spare_kinds(layout, clusters, misnamed):
+    faults = ["%s is not named spare_<column>_<row>_<kind>" % name for name in misnamed]
+    cells = ties = 0
+    for cluster, members in sorted(clusters.items()):
+        masters = {name: layout.spares[name][0] for name in members}
+        kinds = {name: spare_kind(master) for name, master in masters.items()}
+        foreign = ["%s (%s)" % (name, masters[name]) for name in members if kinds[name] is None]
+        missing = [kind for kind in SPARE_GATES if kind not in kinds.values()]
+        if not set(kinds.values()) & set(SPARE_TIES):
+            missing.append("a tie cell")
+        if foreign:
+            faults.append("%s holds %s" % (cluster, ", ".join(foreign)))
+        if missing:
+            faults.append("%s lacks %s" % (cluster, ", ".join(missing)))
+        cells += len(members)
+        ties += sum(1 for kind in kinds.values() if kind in SPARE_TIES)
+    figure = "%d, cells %d (%d tie cells)" % (len(clusters), cells, ties)
+    if faults:
+        figure += "; " + listed(faults)
+    return report("spare clusters", not faults, figure, "%s and a tie cell in each, nothing else" % " ".join(SPARE_GATES))
+
+
+def check_spare_pins(layout, owner, pins):
+    net_of = {}
+    for net, connections in layout.connections.items():
+        for connection in connections:
+            net_of[connection] = net
+
+    # Find the driver of every gate input, and any net on a gate output
+    untied = []
+    connected = []
+    inputs = outputs = 0
+    for name in sorted(owner):
+        master = layout.spares[name][0]
+        kind = spare_kind(master)
+        if kind is None or kind in SPARE_TIES:
+            continue
+        for pin, direction in sorted(pins[master].items()):
+            if pin in SUPPLY_PINS:
+                continue
+            net = net_of.get((name, pin))
+            if direction == "OUTPUT":
+                outputs += 1
+                if net:
+                    connected.append("%s/%s on net %s" % (name, pin, net))
+                continue
+            inputs += 1
+            if not net:
+                untied.append("%s/%s open" % (name, pin))
+                continue
+            drivers = [(inst, other) for inst, other in layout.connections[net]
+                       if inst == "PIN" or pins.get(layout.masters.get(inst), {}).get(other) == "OUTPUT"]
+            tied = (len(drivers) == 1 and owner.get(drivers[0][0]) == owner[name]
+                    and spare_kind(layout.spares[drivers[0][0]][0]) in SPARE_TIES)
+            if not tied:
+                sources = ", ".join("%s/%s" % driver for driver in drivers) or "nothing"
+                untied.append("%s/%s on net %s, driven by %s" % (name, pin, net, sources))
+
+    figure = ("%d of %d not: %s" % (len(untied), inputs, listed(untied)) if untied
+              else "%d inputs on tie cells of their own cluster" % inputs)
+    passed = report("spare inputs tied", not untied, figure, "every input on a tie cell of the same cluster")
+    figure = ("%d of %d on nets: %s" % (len(connected), outputs, listed(connected)) if connected
+              else "%d outputs, none on a net" % outputs)
+    return report("spare outputs open", not connected, figure, "no output on a net") and passed
+
+
+def check_spare_coverage(layout, owner, boxes):
+    units = layout.units
+    names = sorted(owner)
+    corners = []
+    for name in names:
+        master, x, y, orient = layout.spares[name]
+        width, height = boxes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        corners.append((x / units, y / units, x / units + width, y / units + height))
+    corners = numpy.array(corners)
+
+    # Sample the centre line of every row
+    worst = (-1.0, 0.0, 0.0)
+    points = 0
+    band = 2 * SPARE_REACH_UM
+    for row_x, row_y, row_end in layout.rows:
+        left, right = row_x / units, row_end / units
+        centre = row_y / units + ROW_HEIGHT_UM / 2
+        xs = numpy.linspace(left, right, math.ceil((right - left) / SPARE_SAMPLE_UM) + 1)
+        points += len(xs)
+
+        # Measure to the cells within a band above and below the row first.
+        # Cells beyond it lie farther than the band, so all cells are measured
+        # only where the nearest cell in the band is farther than that.
+        near = corners[box_gaps(corners[:, 1], corners[:, 3], numpy.array([centre]))[0] <= band]
+        distances = box_distances(near, xs, centre).min(axis=1) if len(near) else numpy.array([numpy.inf])
+        if distances.max() > band:
+            distances = box_distances(corners, xs, centre).min(axis=1)
+        far = int(distances.argmax())
+        if distances[far] > worst[0]:
+            worst = (float(distances[far]), float(xs[far]), centre)
+
+    distance, x, y = worst
+    nearest = owner[names[int(box_distances(corners, numpy.array([x]), y)[0].argmin())]]
+    figure = "max %.1f um at (%.2f, %.2f), nearest %s; %d points on %d rows" % (
+        distance, x, y, nearest, points, len(layout.rows))
+    return report("spare coverage", distance <= SPARE_REACH_UM, figure, "%g um" % SPARE_REACH_UM)
+
+
+def check_spares(layout, boxes, pins):
+    for section in ("COMPONENTS", "NETS"):
+        if section not in layout.sections:
+            raise Miss("%s has no %s section" % (layout.path, section))
+    if not layout.rows:
+        raise Miss("%s has no rows" % layout.path)
+    owner, clusters, misnamed = group_spares(layout, boxes)
+    passed = check_spare_kinds(layout, clusters, misnamed)
+    passed &= check_spare_pins(layout, owner, pins)
+    passed &= check_spare_coverage(layout, owner, boxes)
+    return passed
+
+
 # Clock tree reports
 
 def read_clock_tree(path):
@@ -333,16 +567,21 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="clock to judge in the clock tree reports")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF files")
     parser.add_argument("--insertion-limit-ps", type=float, help="largest clock insertion delay")
-    parser.add_argument("--only", help="comma-separated targets: %s (default all)" % ",".join(TARGETS))
+    parser.add_argument("--spares", action="store_true", help="also check the spare-cell clusters in --def")
+    parser.add_argument("--only", help="comma-separated targets: %s (default all but %s)" % (
+        ",".join(TARGETS + OPTIONAL_TARGETS), ",".join(OPTIONAL_TARGETS)))
     options = parser.parse_args()
 
     targets = TARGETS if not options.only else options.only.split(",")
-    unknown = [target for target in targets if target not in TARGETS]
+    if options.spares and "spares" not in targets:
+        targets = targets + ["spares"]
+    unknown = [target for target in targets if target not in TARGETS + OPTIONAL_TARGETS]
     if unknown:
         parser.error("unknown targets %s" % ",".join(unknown))
 
     failed = 0
     sizes = spacers = directions = None
+    cells = None
     for target in targets:
         try:
             if target == "slvt":
@@ -359,6 +598,13 @@ def main():
                     passed = check_utilization(Layout(path), sizes, spacers)
                 else:
                     passed = check_m7(Layout(path), directions)
+            elif target == "spares":
+                if not options.layout:
+                    raise Miss("no --def")
+                if cells is None:
+                    cells = read_cells(options.lef)
+                print("spares: reading %s" % options.layout, flush=True)
+                passed = check_spares(Layout(options.layout, spares=True), *cells)
             else:
                 if not options.clock_tree:
                     raise Miss("no --clock-tree")
