@@ -17,6 +17,7 @@ include tools/depth.mk
 include tools/checks.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/config_eco.mk
 
 .PHONY: help lint bench model early check-floorplan ci signoff-ci signoff handoff floorplan-picture final-checks eco-checks
 
