@@ -15,6 +15,10 @@ CHECKS_SPEF ?= $(FLOW_BUILD)/final.spef
 CHECKS_SDC ?= $(FLOW_SDC)
 CHECKS_NETLIST := $(CHECKS_BUILD)/netlist/layout.v
 FOURSTATE_NETLISTS ?= $(FLOW_BUILD)/synth.v $(CHECKS_NETLIST)
+CHECKS_TARGET_OPTIONS ?=
+# The design description whose RTL the proofs and the four-state run read
+CHECKS_DESIGN ?= design.json
+export CHECKS_DESIGN
 
 CHECKS_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef fakeregfile_128x64.lef)
@@ -53,7 +57,7 @@ $(CHECKS_BUILD)/clock_tree_%.txt: FORCE
 check-targets: $(CHECKS_NETLIST) $(CHECKS_BUILD)/clock_tree_slow.txt $(CHECKS_BUILD)/clock_tree_fast.txt
 	python3 scripts/check_targets.py --netlist $(CHECKS_NETLIST) --floorplan-def $(CHECKS_FLOORPLAN_DEF) \
 	  --def $(CHECKS_DEF) --clock-tree $(CHECKS_BUILD)/clock_tree_slow.txt --clock-tree $(CHECKS_BUILD)/clock_tree_fast.txt \
-	  --clock clk_core --clock clk_dq $(addprefix --lef ,$(CHECKS_LEF))
+	  --clock clk_core --clock clk_dq $(addprefix --lef ,$(CHECKS_LEF)) $(CHECKS_TARGET_OPTIONS)
 
 # Prove the surviving mutant and the control mutant of the tail-state engine
 # The survivor must be proved equal and the control must differ; outside CI.

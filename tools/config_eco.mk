@@ -74,3 +74,36 @@ $(CONFIG_ECO_BUILD)/final.def: $(CONFIG_ECO_RESULTS)/5_route.odb $(ECO_SDC) $(ad
 
 config-eco-clean:
 	rm -rf $(CONFIG_ECO_RESULTS) $(CONFIG_ECO_LOGS) $(CONFIG_ECO_BUILD)/reports $(CONFIG_ECO_BUILD)/objects $(CONFIG_ECO_STAMPS)/eco
+
+# Own checks of the stepping's final layout
+CONFIG_ECO_CHECKS := $(CURDIR)/build/checks_config_eco
+
+.PHONY: config-eco-equivalence config-eco-difference config-eco-checks
+
+# Prove the final netlist equal to the patched RTL and to its synthesis
+config-eco-equivalence: $(CONFIG_ECO_BUILD)/final.def $(CONFIG_ECO_BUILD)/synth.v
+	CHECKS_DESIGN=$(CONFIG_ECO_DESIGN) tools/equivalence.sh $(CONFIG_ECO_BUILD)/final.odb $(CONFIG_ECO_BUILD)/stages \
+	  $(CONFIG_ECO_CHECKS)/equivalence
+	tools/equivalence_netlist.sh $(CONFIG_ECO_BUILD)/synth.v $(CONFIG_ECO_BUILD)/final.odb $(CONFIG_ECO_CHECKS)/equivalence_netlist
+
+# Show the unchanged 935 MHz netlist to differ from the patched synthesis at exactly the decode's registers
+config-eco-difference: $(CONFIG_ECO_BUILD)/synth.v $(ECO_BUILD)/final.def
+	tools/equivalence_netlist.sh $(CONFIG_ECO_BUILD)/synth.v $(ECO_BUILD)/final.odb $(CONFIG_ECO_CHECKS)/difference \
+	  tests/cases/config_eco_differences.txt
+
+# Both proofs, the expected difference, scan shift, four-state reset, the targets with the spares, and the macros
+config-eco-checks: config-eco-macros
+	$(MAKE) -k config-eco-equivalence config-eco-difference
+	$(MAKE) -k scan-shift four-state check-targets CHECKS_BUILD=$(CONFIG_ECO_CHECKS) CHECKS_DB=$(CONFIG_ECO_BUILD)/final.odb \
+	  CHECKS_DEF=$(CONFIG_ECO_BUILD)/final.def CHECKS_SPEF=$(CONFIG_ECO_BUILD)/final.spef CHECKS_SDC=$(ECO_SDC) \
+	  CHECKS_CHAINS=$(FLOW_BUILD)/scan_chains.tsv CHECKS_DESIGN=$(CONFIG_ECO_DESIGN) CHECKS_TARGET_OPTIONS=--spares \
+	  FOURSTATE_NETLISTS="$(CONFIG_ECO_BUILD)/synth.v $(CONFIG_ECO_CHECKS)/netlist/layout.v"
+
+# Hand-off views of the stepping
+CONFIG_ECO_HANDOFF := $(CURDIR)/build/handoff/config_eco
+
+.PHONY: config-eco-handoff
+
+config-eco-handoff: $(CONFIG_ECO_HANDOFF)/cell_writer.gds
+
+$(eval $(call handoff_views,$(CONFIG_ECO_HANDOFF),$(CONFIG_ECO_BUILD),$(ECO_PERIOD),$(ECO_SDC) $(FLOW_SDC) $(CURDIR)/constraints/cell_writer_shift.sdc))

@@ -30,7 +30,7 @@ work=$(realpath -e "$3")
 cd "$work" || fail "cannot enter $work"
 
 # Read the RTL files and clocks from the design description
-design="$root/design.json"
+design="$root/${CHECKS_DESIGN:-design.json}"
 mapfile -t rtl < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design") \
   || fail "cannot read files from $design"
 mapfile -t clocks < <(python3 -c 'import json, sys; [print(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]]' "$design") \

@@ -45,9 +45,9 @@ simulate() {
 }
 
 # Simulate the RTL with the macro models and the kit's clock gate
-mapfile -t rtl < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$root/design.json") \
-  || fail "cannot read files from $root/design.json"
-[ ${#rtl[@]} -gt 0 ] || fail "no RTL files in $root/design.json"
+mapfile -t rtl < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$root/${CHECKS_DESIGN:-design.json}") \
+  || fail "cannot read files from $root/${CHECKS_DESIGN:-design.json}"
+[ ${#rtl[@]} -gt 0 ] || fail "no RTL files in $root/${CHECKS_DESIGN:-design.json}"
 simulate rtl "${rtl[@]/#/$root/}" "$root"/rtl/macros/*.sv "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 # Simulate each netlist with the kit's cell models
