@@ -19,7 +19,8 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/config_eco.mk
 
-.PHONY: help lint bench model early check-floorplan ci signoff-ci signoff handoff floorplan-picture final-checks eco-checks
+.PHONY: help lint bench model early check-floorplan ci signoff-ci signoff handoff floorplan-picture final-checks eco-checks \
+  eco-macros config-eco-macros
 
 help:
 	@echo "make bench            testbench runs on the RTL"
@@ -77,9 +78,16 @@ final-checks:
 	$(MAKE) -k checks CHECKS_DB=$(FLOW_BUILD)/final.odb CHECKS_DEF=$(FLOW_BUILD)/final.def \
 	  CHECKS_SPEF=$(FLOW_BUILD)/final.spef CHECKS_CHAINS=$(FLOW_BUILD)/scan_chains.tsv
 
-eco-checks:
+eco-checks: eco-macros
 	$(MAKE) -k checks CHECKS_BUILD=$(BUILD)/checks_eco CHECKS_DB=$(ECO_BUILD)/final.odb CHECKS_DEF=$(ECO_BUILD)/final.def \
 	  CHECKS_SPEF=$(ECO_BUILD)/final.spef CHECKS_SDC=$(ECO_SDC) CHECKS_CHAINS=$(FLOW_BUILD)/scan_chains.tsv
+
+# Hold the macros of each ECO revision to the base's places and orientations
+eco-macros:
+	python3 scripts/check_floorplan.py --layout $(ECO_BUILD)/final.def --macros-like $(FLOW_BUILD)/final.def
+
+config-eco-macros:
+	python3 scripts/check_floorplan.py --layout $(CONFIG_ECO_BUILD)/final.def --macros-like $(FLOW_BUILD)/final.def
 
 # Build every revision to GDS, check each final layout and sign each off
 signoff:

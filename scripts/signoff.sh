@@ -80,21 +80,23 @@ sign() {
 build cell_writer "final handoff"
 sign cell_writer signoff/cell_writer.toml final-checks
 
-# Timing ECO at 935 MHz and the 1 GHz grade, built while the base is signed off
+# Timing ECO at 935 MHz, the 1 GHz grade and the configuration stepping, built while the base is signed off
 build cell_writer_eco "eco eco-handoff"
 build cell_writer_1ghz "1ghz-final 1ghz-handoff"
+build cell_writer_config_eco "config-eco config-eco-handoff"
 
 # Released layouts rebuilt unchanged
 # The GDS is left out, because it carries the date it was written.
-step released-1.0 md5sum -c runs/release-1.0.md5 || :
+step released-1.1 md5sum -c runs/release-1.1.md5 || :
 
-# Sign-off runs of the ECO revision and the grade
+# Sign-off runs of the other revisions
 sign cell_writer_eco signoff/cell_writer_eco.toml eco-checks
 sign cell_writer_1ghz signoff/cell_writer_1ghz.toml 1ghz-final-checks
+sign cell_writer_config_eco signoff/cell_writer_config_eco.toml config-eco-checks
 
 # Power by class of each revision that was signed off
 finish_run
-for name in cell_writer cell_writer_eco cell_writer_1ghz; do
+for name in cell_writer cell_writer_eco cell_writer_1ghz cell_writer_config_eco; do
   if [ -f "$out/$name/report.json" ]; then
     step "$name-power" python3 scripts/power_classes.py "$out/$name" || :
   fi

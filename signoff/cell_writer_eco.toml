@@ -14,10 +14,11 @@ synth = "$base/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Function, pins, outline and clock tree are frozen with the base revision
+# Function, pins, outline, clock tree and the M8 and M9 grid are frozen with the base revision
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
 
 # Modes
 [[mode]]
