@@ -39,18 +39,9 @@ mapfile -t clocks < <(python3 -c 'import json, sys; [print(c["port"]) for c in j
 rtl=("${rtl[@]/#/$root/}")
 echo "equivalence: RTL of ${#rtl[@]} files, clocks ${clocks[*]}"
 
-# List the slow-corner libraries that synthesis reads, macros last
-libraries=()
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-for vt in LVT RVT SLVT; do
-  libraries+=("$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz" "$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
-    "$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz" "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
-    "$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
-done
-libraries+=("$lib_dir/fakeregfile_32x46.lib" "$lib_dir/fakeregfile_128x64.lib")
-for library in "${libraries[@]}"; do
-  [ -f "$library" ] || fail "no library $library"
-done
+# Read the libraries and the job helpers
+# shellcheck source=tools/equivalence_common.sh
+source "$root/tools/equivalence_common.sh"
 
 # Write the layout netlist without the scan outputs
 echo "equivalence: writing the netlist of $database"
@@ -85,16 +76,6 @@ cp -r "$stages" in/stages || fail "cannot copy $stages"
 # Write the job
 # With two clocks the pulse rule must be off, so glitches and crossings go
 # unchecked here. Scan is held off and the scan outputs are left out.
-quote_list() {
-  local item first=1
-  printf '['
-  for item in "$@"; do
-    [ $first -eq 1 ] || printf ', '
-    printf "'%s'" "$item"
-    first=0
-  done
-  printf ']'
-}
 cat > job.yaml <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']

@@ -33,18 +33,9 @@ mkdir -p "$3/in" || fail "cannot make $3"
 work=$(realpath -e "$3")
 cd "$work" || fail "cannot enter $work"
 
-# List the slow-corner libraries, macros last
-libraries=()
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-for vt in LVT RVT SLVT; do
-  libraries+=("$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz" "$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
-    "$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz" "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
-    "$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
-done
-libraries+=("$lib_dir/fakeregfile_32x46.lib" "$lib_dir/fakeregfile_128x64.lib")
-for library in "${libraries[@]}"; do
-  [ -f "$library" ] || fail "no library $library"
-done
+# Read the libraries and the job helpers
+# shellcheck source=tools/equivalence_common.sh
+source "$root/tools/equivalence_common.sh"
 
 # Write the layout netlist without the scan outputs
 echo "equivalence: writing the netlist of $database"
@@ -74,16 +65,6 @@ open(sys.argv[2], "w").write(header + body)
 EOF
 
 # Write a job that pairs the registers by name
-quote_list() {
-  local item first=1
-  printf '['
-  for item in "$@"; do
-    [ $first -eq 1 ] || printf ', '
-    printf "'%s'" "$item"
-    first=0
-  done
-  printf ']'
-}
 write_job() {
   cat <<EOF
 input_paths: ['in/reference.v', 'in/layout.v']
