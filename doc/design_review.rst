@@ -213,3 +213,81 @@ The testbench found one design fault, on an earlier RTL. In one_bank with seed
 5, streams on lanes 0 to 5 to queues of tail bank 3 held every write-back
 entry, and queue 51 on lane 6 waited 573 cycles. The stop of the oldest
 entry's queue (SR-2) fixed it.
+
+
+Functional change after release 1.1
+------------------------------------
+
+The section of the specification on the configuration stepping was reviewed
+the same way before the change was made, by working cases through it with the
+released interface specification. Rows FR-1 to FR-5 are the faults found, and
+the stepping's documents carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 19 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - FR-1
+     - Lane 7 and lane 0 carry enable cells in one cycle. Lane 7's decode
+       reaches lane 0's pending enable register in the configuration block
+       through the lane priority, and ``arr_ready[7]`` through the slot valid
+       bits. The flags had been budgeted against the intake's slots with
+       427 ps, while the share is (1,069.5 - 534.75 - 33.3 - 30 - 24) / 1.05
+       = 426 ps and one more gate costs 20 to 35 ps at SS.
+     - high
+     - The flags join in parallel with the type compare, one level before its
+       last gate, and cells of that cone may be sized in place.
+     - The change's table of every ``arr_desc``, ``arr_sop`` and ``arr_eop``
+       end at SS, before and after, and the stepping's sign-off run at
+       1.0695 ns
+     - open
+   * - FR-2
+     - A spare cluster with a flip-flop whose clock pin is tied low adds a
+       register clock pin that no clock reaches, so the constrained check
+       fails in both modes, and no setting exempts an instance.
+     - medium
+     - Clusters hold combinational cells only. A fix that needs a new register
+       is an all-layer change.
+     - The spare check's list of kinds, and the stepping's sign-off run
+     - open
+   * - FR-3
+     - On the unchanged 935 MHz netlist, a cell with ``8'hC5``, ``arr_sop``
+       1 and ``arr_eop`` 0 raises ``config_valid`` where the stepping stores a
+       data cell. The proof against the stepping's synthesis fails at nine
+       registers a lane, three of them in the configuration block, not only
+       at the intake.
+     - low
+     - The expected set is the 72 registers (two slot valid bits, write
+       pointer, packet open and keep bits and ``arr_ready`` of each lane in
+       the intake, and its pending enable, low mark and high mark registers),
+       and the check requires exactly that set.
+     - ``make config-eco-difference``, which also failed once on a netlist
+       with one more gate changed
+     - open
+   * - FR-4
+     - No ASAP7 7.5-track library has a multiplexer, so a cluster with a MUX2
+       cannot be built.
+     - low
+     - AO22 with an inverter stands in for the multiplexer.
+     - The spare check's count of each cluster's kinds
+     - open
+   * - FR-5
+     - The 935 MHz configuration kept ports, logic, clock tree, pins, pin order
+       and outline, but neither the supply grid nor the macros, so a script
+       that moved a strap or a macro would pass, and the stepping would
+       inherit the gap.
+     - medium
+     - Both ECO configurations keep the M8, V8 and M9 shapes, and the
+       floorplan check compares each ECO revision's macro places and
+       orientations with the base's final DEF.
+     - The release run of both ECO configurations, and the floorplan check's
+       macro comparison (``make eco-macros``, ``make config-eco-macros``),
+       which failed once on a copy of the ECO revision's DEF with one macro
+       moved by one site
+     - open

@@ -2,10 +2,12 @@ Integration notes
 =================
 
 Rawlins-CW (``cell_writer``) is delivered as one hardened ASAP7 block with ten
-SRAM macros inside, in three revisions: the base at 900 MHz, the ECO revision
+SRAM macros inside, in four revisions: the base at 900 MHz, the ECO revision
 at 935 MHz, which shares the base's floorplan, pins, power grid and clock
-tree, and the 1 GHz grade, which is laid out afresh from the same RTL inside
-the same outline, pins and supply straps (section Speed grades). A chip
+tree, the 1 GHz grade, which is laid out afresh from the same RTL inside
+the same outline, pins and supply straps (section Speed grades), and the
+configuration stepping of the ECO revision, which changes one arrival rule
+(section Configuration stepping). A chip
 holds four copies, one for each egress quarter. The writer sits between the
 ingress crossbar on its west side, its 16 buffer banks on its east side, and the
 dequeue side to the south. The block is 148.608 um wide and 222.480 um high,
@@ -138,7 +140,7 @@ If your dequeue side takes longer, raise the low mark with a configuration cell.
 Speed grades
 ------------
 
-The three revisions drop into the same place in the chip. They have the same
+Every revision drops into the same place in the chip. They have the same
 cell name, outline, ports, pin shapes and pin order, M7 reservation and M8 and
 M9 supply straps, so one chip floorplan serves all of them, and the same
 neighbours, resets and test rules apply. The sign-off configuration of the
@@ -186,6 +188,38 @@ but a different order. Its clock tree latency in the slow model is 331.6 to
 grade is near the other, but time each grade with its own models.
 
 
+Configuration stepping
+----------------------
+
+The configuration stepping, ``cell_writer_config_eco``, is the ECO revision
+at 935 MHz with one change of function. Only a one-cell packet whose
+``arr_desc[63:56]`` is ``8'hC5`` is a configuration cell, so the ingress
+crossbar may put any value in the descriptors of longer packets. A one-cell
+data packet must still not carry ``8'hC5`` in its top byte, since the writer
+takes it for a configuration cell. The other revisions take every cell with
+``8'hC5`` for a configuration cell, whatever its flags. The interface
+specification, sections Packets, Configuration and Contention and order,
+gives both rules.
+
+Everything else that you see at the block's edge is that of the ECO revision:
+ports, pin shapes and order, outline, M7 reservation, M8 and M9 straps, clock
+tree and port budgets. The sign-off configuration holds the stepping to the
+ECO revision's ports, pins, pin order, outline, clock tree, cell placement and
+M8, V8 and M9 shapes. The change added eight AND3 cells and two buffers in the
+lane intake and 48 spare clusters, and moved, removed and resized no cell. Its
+timing models, netlist and parasitics are its own, in
+``build/handoff/config_eco/`` from ``make config-eco-handoff``, so take every
+view of the stepping from that folder.
+
+The spare clusters are for later fixes in the metal layers alone. Each holds
+two inverters, a buffer, NAND2, NOR2, AOI21, OAI21, XOR2, AO22 and a tie-low
+cell that drives all their inputs, and no point of the rows is farther than
+20 um from one. They are named ``spare_COLUMN_ROW_KIND`` in the netlist, with
+column 0 at the west and row 0 at the south. They hold no flip-flop, so a fix
+that needs a new register needs all layers. Their outputs are open and their
+inputs tied low, so they add leakage only.
+
+
 Routing over the block
 ----------------------
 
@@ -231,10 +265,12 @@ Hand-off views
 
 ``make handoff`` builds the views of the base revision from the routed layout
 and places them in ``build/handoff/base/``. ``make eco-handoff`` builds those
-of the ECO revision in ``build/handoff/eco/``, and ``make 1ghz-handoff`` those
-of the 1 GHz grade in ``build/handoff/1ghz/``. The three sets have the same
-files, and the timing views and constraints of the ECO revision are at
-1.0695 ns and those of the grade at 1.000 ns. Every timing view is written in
+of the ECO revision in ``build/handoff/eco/``, ``make 1ghz-handoff`` those
+of the 1 GHz grade in ``build/handoff/1ghz/``, and ``make config-eco-handoff``
+those of the configuration stepping in ``build/handoff/config_eco/``. The four
+sets have the same files, and the timing views and constraints of the ECO
+revision and the stepping are at 1.0695 ns and those of the grade at
+1.000 ns. Every timing view is written in
 a session that has one corner loaded.
 
 .. list-table::

@@ -994,6 +994,85 @@ The base and ECO figures come from runs release-01 and release-eco-01, those
 of the grade from run signoff-1ghz-01, and the skew and SLVT share from the
 target check on each final layout.
 
+Configuration stepping
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration stepping, ``cell_writer_config_eco``, is the next stepping
+of the ECO revision. It changes one arrival rule: only a one-cell packet whose
+``arr_desc[63:56]`` is ``8'hC5`` is a configuration cell (interface
+specification, section Configuration). The base, the ECO revision and the
+1 GHz grade keep the old rule and rebuild unchanged. The RTL and testbench
+changes are the patches ``eco/config/rtl.patch`` and ``eco/config/tb.patch``,
+which ``make config-eco-sources`` applies to a copy in
+``build/config_eco/src``, so ``rtl/`` and ``tb/`` stay as released.
+
+The change is a script on the routed 935 MHz database, ``make config-eco``.
+Synthesis keeps no name inside the type compare, so the script finds each
+lane's decode from the registers that it feeds. It walks back from the lane's
+packet open bit and low mark setting and takes the cell whose inputs depend on
+nothing but ``arr_desc[63:56]`` of that lane while its output does. In the
+935 MHz database that cell is an AND4 in seven lanes and an AND5 in lane 2.
+The library has no AND cell with more than five inputs, so no single cell can
+take the compare's four or five inputs and both flags. The script therefore
+puts a new AND3 of ``arr_sop``, ``arr_eop`` and one descriptor bit on the last
+gate's input that the bit drives straight from its input buffer, choosing the
+input with the most setup slack. The flags thus join in parallel with the
+compare's other branches, and the last gate keeps its cell, place and loads.
+The flags come from the net of each flag's buffer tree that the fewest buffers
+reach with a load within 50 um of the decode. In lane 7 the first buffer of
+both flags stands about 100 um north of the pins, where repair placed it
+beside its loads, while the decode sits beside the pins, so each flag gets a
+new buffer at its pin.
+
+The new cells are placed in free sites beside the logic they join, with every
+cell of the 935 MHz revision locked, so no cell moves, none is removed and
+none is resized. Only the touched nets are routed again: the chosen bit nets,
+the flag nets, the new nets and the spare clusters' tie nets (82 in all).
+After extraction every path from ``arr_desc``, ``arr_sop`` and ``arr_eop`` is
+reported at SS, and cells of that cone are sized in place, to cells of the
+same footprint, if any end is left below 5 ps. None was in run record
+Configuration stepping: the change on the routed 935 MHz database.
+
+The same script places 48 spare clusters for later metal-only fixes, on a grid
+of 6 columns and 8 rows over the core (24.4 by 27.5 um), with each grid point
+moved to the nearest row. A cluster holds two inverters, a buffer, NAND2,
+NOR2, AOI21, OAI21, XOR2 and AO22 (the library has no multiplexer, so AO22 with
+an inverter stands in for one) and a tie-low cell that drives every input.
+Outputs are left open. Clusters hold no flip-flop, because a register whose
+clock pin is tied off is an unclocked register to the timing checks, and a
+spare on a clock net would change the frozen tree. A fix that needs a new
+register is therefore an all-layer change. Spare instances are named
+``spare_COLUMN_ROW_KIND`` and are marked do-not-touch for later repair. The
+target check reads the clusters from the final DEF, checks their cells and
+connections, and measures the distance from every point of the rows to the
+nearest cluster, which must not exceed 20 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure, flow's report after extraction
+     - ECO revision
+     - Configuration stepping
+   * - Setup WNS at SS, all ends (ps)
+     - +9.20
+     - +8.37
+   * - Worst ``arr_desc``, ``arr_sop`` or ``arr_eop`` end at SS (ps)
+     - +23.67
+     - +10.03
+   * - TNS at SS (ps)
+     - 0
+     - 0
+   * - Hold WNS at FF (ps)
+     - +9.56
+     - +9.56
+   * - Cells added, resized, moved, removed
+     - none
+     - 490 (8 AND3, 2 buffers, 480 spare cells), 0, 0, 0
+   * - Share of the 104,425 instances touched
+     -
+     - 0.47%
+
 
 Verification
 ------------

@@ -175,7 +175,7 @@ proc pin_buffer {port name} {
   set core [$::block getCoreArea]
   set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - 1000))}]
   set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - 1000))}]
-  set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] $name]
+  set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
   set output [odb::dbNet_create $::block $name]
   $net setDoNotTouch 0
   [$buffer findITerm A] connect $net
