@@ -19,8 +19,8 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/config_eco.mk
 
-.PHONY: help lint bench model early check-floorplan ci signoff-ci signoff handoff floorplan-picture final-checks eco-checks \
-  eco-macros config-eco-macros
+.PHONY: help lint bench model early check-floorplan ci ci-sources ci-base ci-grade signoff-ci signoff-ci-config-eco signoff \
+  handoff floorplan-picture final-checks eco-checks eco-macros config-eco-macros
 
 help:
 	@echo "make bench            testbench runs on the RTL"
@@ -61,10 +61,25 @@ check-floorplan: place
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
 
-# Everything CI runs, with the 1 GHz grade through placement
-ci: signoff-ci place equivalence early check-floorplan four-state scan-shift \
-  1ghz-place 1ghz-equivalence 1ghz-early 1ghz-check-floorplan
+# Source checks of the configuration stepping's patched copy
+signoff-ci-config-eco: config-eco-sources
+	signoff run signoff/cell_writer_config_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_config_eco
+
+# Everything CI runs: source checks, the base and the 1 GHz grade through placement
+# The three groups share no build folder, so they run side by side, each in
+# its own order.
+ci:
+	$(MAKE) -j 3 ci-sources ci-base ci-grade
 	@echo "ci: all steps passed"
+
+ci-sources:
+	$(MAKE) -j 1 signoff-ci signoff-ci-config-eco
+
+ci-base:
+	$(MAKE) -j 1 place equivalence early check-floorplan four-state scan-shift
+
+ci-grade:
+	$(MAKE) -j 1 1ghz-place 1ghz-equivalence 1ghz-early 1ghz-check-floorplan
 
 # Draw the small floorplan picture of the routed base for the documents
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
