@@ -50,7 +50,7 @@ CONFIG_ECO_ORFS = $(FLOW_ORFS) WORK_HOME=$(CONFIG_ECO_BUILD) RESULTS_DIR=$(CONFI
 
 .PHONY: config-eco config-eco-clean
 
-config-eco: $(CONFIG_ECO_BUILD)/final.def
+config-eco: $(CONFIG_ECO_BUILD)/final.def $(CONFIG_ECO_BUILD)/synth.v
 
 $(CONFIG_ECO_STAMPS)/eco: $(ECO_BUILD)/final.def FORCE
 	@mkdir -p $(@D)
