@@ -648,9 +648,9 @@ Where it says that the order is free, the testbench must accept any order.
        revisions: a configuration cell, and the packet stays open.
    * - A cell with ``8'hC5`` and ``arr_sop`` alone or ``arr_eop`` alone, or
        neither, on a lane with no open packet
-     - ``cell_writer_config_eco``: with ``arr_sop``, a data cell that starts
-       a packet (and, with ``arr_eop`` too, a configuration cell); without it,
-       a data cell that is dropped. Earlier revisions: a configuration cell.
+     - ``cell_writer_config_eco``: with ``arr_sop`` alone, a data cell that
+       starts a packet. With ``arr_eop`` alone or neither flag, a data cell
+       that is dropped. Earlier revisions: a configuration cell.
    * - A one-cell packet with ``8'hC5`` between the cells of a packet on its
        lane
      - A configuration cell in every revision. The packet stays open, and

@@ -68,8 +68,7 @@
    "+test=reset_dq +seed=9 +recycle",
    "+test=reset_close +seed=10",
    "+test=mixed +seed=11 +recycle",
-   "+test=bank_share +seed=12",
-   "+test=config_eco +seed=13"
+   "+test=bank_share +seed=12"
   ]
  },
  "spec": "doc/interface.rst",

@@ -25,7 +25,7 @@
      $display("summary: %0d words accepted on fr_ptr, %0d blocks linked, %0d core resets, %0d refill resets, %0d cycles",
               accepted_words, model.used_pointers, core_resets, dq_resets, core_cycle);
      $display("summary: fr_request judged at %0d clk_dq edges, %0d checks of fr_ready after a reset",
-@@ -244,35 +255,81 @@
+@@ -244,6 +255,18 @@
      return {CONFIG_TYPE, select, 32'($urandom), 5'($urandom), 11'(mark)};
    endfunction
  
@@ -44,14 +44,7 @@
    function automatic void send_packet(int lane, int queue, int length, longint not_before);
      for (int i = 0; i < length; i++) begin
        stimulus_t entry;
-       entry.queue = 8'(queue);
-       entry.sop = (i == 0);
-       entry.eop = (i == length - 1);
--      entry.desc = data_desc();
-+      entry.desc = (top_byte_percent > 0 && length > 1 && int'($urandom_range(99)) < top_byte_percent) ? top_byte_desc()
-+                                                                                                      : data_desc();
-       entry.not_before = (i == 0) ? not_before : 0;
-       lane_pending[lane].push_back(entry);
+@@ -256,23 +279,63 @@
      end
    endfunction
  
@@ -63,34 +56,41 @@
 -    entry.eop = 1'($urandom);
 +    entry.sop = 1;
 +    entry.eop = 1;
-     entry.desc = desc;
-     entry.not_before = not_before;
-     lane_pending[lane].push_back(entry);
-   endfunction
- 
-+  function automatic void send_cell(int lane, int queue, bit sop, bit eop, logic [63:0] desc, longint not_before);
-+    stimulus_t entry;
-+    entry.queue = 8'(queue);
-+    entry.sop = sop;
-+    entry.eop = eop;
 +    entry.desc = desc;
 +    entry.not_before = not_before;
 +    lane_pending[lane].push_back(entry);
 +  endfunction
 +
-+  // A packet off the usual shape: a stray cell without sop before it, no end, or a configuration cell between its
-+  // cells. A stray cell carries the queue of the lane's last packet, which it joins if that packet had no end.
++  function automatic void send_cell(int lane, int queue, bit sop, bit eop, logic [63:0] desc, longint not_before);
++    stimulus_t entry;
++    entry.queue = 8'(queue);
++    entry.sop = sop;
++    entry.eop = eop;
+     entry.desc = desc;
+     entry.not_before = not_before;
+     lane_pending[lane].push_back(entry);
+   endfunction
+ 
++  // A packet with 8'hC5 on a share of its cells, and off the usual shape: a stray cell without sop before it, no end,
++  // or a configuration cell between its cells. A stray cell carries the queue of the lane's last packet, which it
++  // joins if that packet had no end.
 +  function automatic void send_odd_packet(int lane, int queue, int length, longint not_before);
 +    bit ends = int'($urandom_range(99)) >= burst_open_percent;
 +    int config_at = (length > 1 && int'($urandom_range(99)) < burst_inside_percent) ? 1 + int'($urandom_range(length - 2)) : -1;
 +    bit stray = int'($urandom_range(99)) < burst_stray_percent;
++    logic [63:0] desc;
 +    if (stray) begin
-+      send_cell(lane, lane_last_queue[lane], 0, 1'($urandom), $urandom_range(1) ? top_byte_desc() : data_desc(), not_before);
++      if ($urandom_range(1)) desc = top_byte_desc();
++      else desc = data_desc();
++      send_cell(lane, lane_last_queue[lane], 0, 1'($urandom), desc, not_before);
 +    end
 +    for (int i = 0; i < length; i++) begin
 +      // Only a one-cell packet with an end would be a configuration cell
-+      logic [63:0] desc = ((length > 1 || !ends) && int'($urandom_range(99)) < top_byte_percent) ? top_byte_desc() : data_desc();
-+      if (i == config_at) send_config(lane, enable_desc(burst_queues[$urandom_range(burst_queues.size() - 1)], ($urandom_range(3) != 0)), 0);
++      if ((length > 1 || !ends) && int'($urandom_range(99)) < top_byte_percent) desc = top_byte_desc();
++      else desc = data_desc();
++      if (i == config_at) begin
++        send_config(lane, enable_desc(burst_queues[$urandom_range(burst_queues.size() - 1)], ($urandom_range(3) != 0)), 0);
++      end
 +      send_cell(lane, queue, i == 0, ends && i == length - 1, desc, (i == 0 && !stray) ? not_before : 0);
 +    end
 +    lane_last_queue[lane] = queue;
@@ -103,7 +103,7 @@
        send_config(lane, enable_desc(burst_queues[$urandom_range(burst_queues.size() - 1)], ($urandom_range(3) != 0)), 0);
      end
 -    send_packet(lane, queue, length, (burst_gap_max > 0) ? core_cycle + $urandom_range(burst_gap_max) : 0);
-+    if (burst_stray_percent > 0 || burst_open_percent > 0 || burst_inside_percent > 0) begin
++    if (top_byte_percent > 0 || burst_stray_percent > 0 || burst_open_percent > 0 || burst_inside_percent > 0) begin
 +      send_odd_packet(lane, queue, length, (burst_gap_max > 0) ? core_cycle + $urandom_range(burst_gap_max) : 0);
 +    end else begin
 +      send_packet(lane, queue, length, (burst_gap_max > 0) ? core_cycle + $urandom_range(burst_gap_max) : 0);
@@ -111,7 +111,7 @@
    endfunction
  
    function automatic void choose_queues(int count);
-@@ -342,13 +399,24 @@
+@@ -342,13 +405,26 @@
    // Arrivals and throughput
    function automatic void collect_arrivals();
      int data = 0;
@@ -122,10 +122,12 @@
      // A lone cell that finds every earlier cell written and a full pointer window meets no conflict
      for (int lane = 0; lane < LANES; lane++) begin
 -      if (arr_valid[lane] && arr_ready[lane] && offer[lane].desc[63:56] != CONFIG_TYPE) data++;
-+      if (arr_valid[lane] && arr_ready[lane] && !config_cell(offer[lane].sop, offer[lane].eop, offer[lane].desc)) data++;
++      bit configuration;
++      configuration = config_cell(offer[lane].sop, offer[lane].eop, offer[lane].desc);
++      if (arr_valid[lane] && arr_ready[lane] && !configuration) data++;
 +      if (arr_valid[lane] && arr_ready[lane] && offer[lane].desc[63:56] == CONFIG_TYPE) begin
 +        top_byte_lanes++;
-+        if (config_cell(offer[lane].sop, offer[lane].eop, offer[lane].desc)) top_byte_configs++;
++        if (configuration) top_byte_configs++;
 +      end
      end
  
@@ -137,19 +139,32 @@
      // Note whether the first edge of arr_ready after a core reset takes a cell
      if (arr_first_state == 1 && arr_ready === 8'h00) arr_first_state = 2;
      if (arr_first_state == 2 && rst_core_n && arr_ready !== 8'h00 && !$isunknown(arr_ready)) begin
-@@ -367,7 +435,7 @@
+@@ -362,12 +438,14 @@
+     for (int lane = 0; lane < LANES; lane++) begin
+       if (arr_valid[lane] && arr_ready[lane]) begin
+         stimulus_t entry = offer[lane];
++        bit configuration;
+         offer_valid[lane] = 0;
+         if (core_reset_samples > core_grace) begin
            fail($sformatf("cycle %0d: lane %0d accepted a cell %0d cycles into a core reset", core_cycle, lane, core_reset_samples));
          end
++        configuration = config_cell(entry.sop, entry.eop, entry.desc);
          model.accept(lane, int'(entry.queue), entry.sop, entry.eop, entry.desc, core_cycle, quiet);
 -        if (entry.desc[63:56] != CONFIG_TYPE && watch_limit.exists(int'(entry.desc[31:0]))) begin
-+        if (!config_cell(entry.sop, entry.eop, entry.desc) && watch_limit.exists(int'(entry.desc[31:0]))) begin
++        if (!configuration && watch_limit.exists(int'(entry.desc[31:0]))) begin
            watch_arrival[int'(entry.desc[31:0])] = core_cycle;
          end
          last_activity = core_cycle;
-@@ -1339,6 +1407,192 @@
+@@ -1337,6 +1415,207 @@
+     send_config(2, mark_desc(SELECT_HIGH_MARK, RESET_HIGH_MARK), 0);
+     send_config(2, mark_desc(SELECT_LOW_MARK, RESET_LOW_MARK), 0);
      quiesce();
-   endtask
- 
++
++    // The bench holds at most twelve runs, so the cases of cell_writer_config_eco run here as well
++    progress_report("config");
++    run_config_eco();
++  endtask
++
 +  // Queue one case of a cell with 8'hC5 on top on a lane. The data cells with 8'hC5 carry the setting that would flip
 +  // the lane's probe queue, so that such a cell taken for a configuration cell changes the fate of the probe packet
 +  // sent after the case. Every case leaves the lane with no open packet.
@@ -212,6 +227,18 @@
 +    endcase
 +  endfunction
 +
++  // Print how often each phase met each case of a cell with 8'hC5, and require every case in every phase. The counts
++  // before the phase are kept in counted.
++  function automatic void check_top_byte_cases(string phase, string cases[$], ref longint counted[string]);
++    foreach (cases[i]) begin
++      longint earlier = counted.exists(cases[i]) ? counted[cases[i]] : 0;
++      longint met = model.top_byte_count(cases[i]) - earlier;
++      $display("config_eco: %s phase, cells with 8'hC5 as %s: %0d", phase, cases[i], met);
++      if (met == 0) fail($sformatf("config_eco: in the %s phase no cell with 8'hC5 was a %s", phase, cases[i]));
++      counted[cases[i]] = model.top_byte_count(cases[i]);
++    end
++  endfunction
++
 +  // config_eco: cells with 8'hC5 on top by the rule of cell_writer_config_eco, in which only a one-cell packet with
 +  // 8'hC5 is a configuration cell and every other cell is a data cell under the packet rules. Each round gives every
 +  // lane a case on its own queue, enabled or disabled, and then a probe packet and a packet to the same queue. In
@@ -220,6 +247,7 @@
 +  // round all lanes run the same case in the same cycles. Random traffic follows.
 +  task automatic run_config_eco();
 +    int order[$];
++    longint directed[string];
 +    int rounds = 48;
 +    string required[$] = '{
 +      "first cell of a packet, queue enabled",
@@ -234,7 +262,8 @@
 +      "first cell after a packet with no end, queue disabled",
 +      "configuration cell inside a packet of an enabled queue",
 +      "configuration cell inside a packet of a disabled queue",
-+      "configuration cell outside a packet"};
++      "configuration cell outside a packet",
++      "first cell in the cycle of a setting of its queue's enable"};
 +
 +    for (int q = 0; q < QUEUES; q++) order.push_back(q);
 +    for (int round = 0; round < rounds; round++) begin
@@ -297,6 +326,7 @@
 +    end
 +    quiesce();
 +    progress_report("config_eco directed");
++    check_top_byte_cases("directed", required, directed);
 +
 +    // Random traffic: 8'hC5 on a share of the cells of multi-cell packets, configuration cells before and inside
 +    // packets, stray cells without sop, and packets with no end
@@ -325,21 +355,15 @@
 +    burst_gap_max = 0;
 +    quiesce();
 +
-+    // Every case must have been met
-+    foreach (required[i]) begin
-+      $display("config_eco: cells with 8'hC5, %s: %0d", required[i], model.top_byte_count(required[i]));
-+      if (model.top_byte_count(required[i]) == 0) fail($sformatf("config_eco: no cell with 8'hC5 was a %s", required[i]));
-+    end
++    check_top_byte_cases("random", required, directed);
 +    $display("config_eco: %0d cycles with cells with 8'hC5 on several lanes, at most %0d lanes; %0d cycles with a configuration cell beside a data cell with 8'hC5",
 +             top_byte_lane_cycles, top_byte_lanes_max, config_beside_top_byte_data);
 +    if (top_byte_lanes_max < LANES) fail($sformatf("config_eco: cells with 8'hC5 came on at most %0d lanes in one cycle", top_byte_lanes_max));
 +    if (config_beside_top_byte_data == 0) fail("config_eco: no configuration cell came beside a data cell with 8'hC5");
-+  endtask
-+
+   endtask
+ 
    // Open a new block with every cell on all eight lanes while the prefetch queue is full. The window then gives
-   // up eight pointers a cycle and must read a pair in consecutive cycles, which steady traffic does only by chance.
-   task automatic drain_window();
-@@ -1696,6 +1950,7 @@
+@@ -1696,6 +1975,7 @@
      for (int lane = 0; lane < LANES; lane++) begin
        offer_valid[lane] = 0;
        lane_bursts[lane] = 0;
@@ -347,7 +371,7 @@
      end
      for (int i = 0; i < REQUEST_WINDOW; i++) begin
        level_upper_history[i] = 0;
-@@ -1732,6 +1987,7 @@
+@@ -1732,6 +2012,7 @@
        "reset_close": run_reset_close();
        "mixed": run_mixed();
        "bank_share": run_bank_share();
@@ -370,15 +394,24 @@
    typedef struct {
      int          lane;
      logic [63:0] desc;
-@@ -95,6 +101,7 @@
+@@ -95,6 +101,8 @@
      longint config_cells;
      longint dropped_disabled;
      longint dropped_unopened;
 +    longint top_byte_cases[string];
++    bit top_byte_starts[int];
      longint written_cells;
      longint used_pointers;
      longint latency_sum;
-@@ -222,7 +229,8 @@
+@@ -153,6 +161,7 @@
+         packet_taken[lane] = 0;
+       end
+       cycle_config.delete();
++      top_byte_starts.delete();
+     endfunction
+ 
+     function int key_of(int queue);
+@@ -222,7 +231,8 @@
  
      // Apply one accepted transfer; lanes of one cycle are given in lane order
      function void accept(int lane, int queue, bit sop, bit eop, logic [63:0] desc, longint cycle, bit timed);
@@ -388,24 +421,37 @@
          config_cells++;
          cycle_config.push_back(desc);
          return;
-@@ -242,6 +250,28 @@
+@@ -242,6 +252,41 @@
        if (eop) packet_open[lane] = 0;
      endfunction
  
 +    // Count each cell with 8'hC5 on top by the rule that applies to it, before the cell changes the lane's state
 +    function void count_top_byte_case(int lane, int queue, bit sop, bit eop);
 +      string name;
-+      string packet = packet_taken[lane] ? "packet of an enabled queue" : "packet of a disabled queue";
++      string packet;
++      string state;
++      if (packet_taken[lane]) packet = "packet of an enabled queue";
++      else packet = "packet of a disabled queue";
++      if (enabled[queue]) state = "queue enabled";
++      else state = "queue disabled";
 +      if (sop && eop) begin
-+        name = packet_open[lane] ? {"configuration cell inside a ", packet} : "configuration cell outside a packet";
++        if (packet_open[lane]) name = {"configuration cell inside a ", packet};
++        else name = "configuration cell outside a packet";
 +      end else if (sop) begin
-+        name = $sformatf("first cell%s, queue %s", packet_open[lane] ? " after a packet with no end" : " of a packet",
-+                         enabled[queue] ? "enabled" : "disabled");
++        top_byte_starts[queue] = 1;
++        if (packet_open[lane]) name = {"first cell after a packet with no end, ", state};
++        else name = {"first cell of a packet, ", state};
 +      end else if (!packet_open[lane]) begin
-+        name = eop ? "eop alone with no open packet, dropped" : "neither flag with no open packet, dropped";
++        if (eop) name = "eop alone with no open packet, dropped";
++        else name = "neither flag with no open packet, dropped";
 +      end else begin
-+        name = {eop ? "last cell of a " : "middle cell of a ", packet};
++        if (eop) name = {"last cell of a ", packet};
++        else name = {"middle cell of a ", packet};
 +      end
++      count_case(name);
++    endfunction
++
++    function void count_case(string name);
 +      if (top_byte_cases.exists(name)) top_byte_cases[name]++;
 +      else top_byte_cases[name] = 1;
 +    endfunction
@@ -417,3 +463,21 @@
      function void add_cell(int lane, int queue, bit sop, bit eop, logic [63:0] desc, longint cycle, bit timed);
        queue_state state = state_of(queue);
        cell_t entry;
+@@ -270,6 +315,9 @@
+       int old_high = high_mark;
+       foreach (cycle_config[i]) begin
+         logic [63:0] desc = cycle_config[i];
++        if (desc[55:48] == SELECT_ENABLE && top_byte_starts.exists(int'(desc[7:0]))) begin
++          count_case("first cell in the cycle of a setting of its queue's enable");
++        end
+         case (desc[55:48])
+           SELECT_ENABLE: enabled[desc[7:0]] = desc[8];
+           SELECT_LOW_MARK: low_mark = int'(desc[10:0]);
+@@ -278,6 +326,7 @@
+         endcase
+       end
+       cycle_config.delete();
++      top_byte_starts.delete();
+       return (low_mark != old_low) || (high_mark != old_high);
+     endfunction
+ 
