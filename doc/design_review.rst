@@ -244,9 +244,9 @@ the stepping's documents carry each fix.
      - The flags join in parallel with the type compare, one level before its
        last gate, and cells of that cone may be sized in place.
      - The change's table of every ``arr_desc``, ``arr_sop`` and ``arr_eop``
-       end at SS, before and after, and the stepping's sign-off run at
-       1.0695 ns
-     - open
+       end at SS, before and after (run record config-eco-01), and the
+       stepping's sign-off run at 1.0695 ns (signoff-config-eco-01, +10.5 ps)
+     - passed
    * - FR-2
      - A spare cluster with a flip-flop whose clock pin is tied low adds a
        register clock pin that no clock reaches, so the constrained check
@@ -254,8 +254,9 @@ the stepping's documents carry each fix.
      - medium
      - Clusters hold combinational cells only. A fix that needs a new register
        is an all-layer change.
-     - The spare check's list of kinds, and the stepping's sign-off run
-     - open
+     - The spare check's list of kinds, and the constrained check of the
+       stepping's sign-off run (signoff-config-eco-01)
+     - passed
    * - FR-3
      - On the unchanged 935 MHz netlist, a cell with ``8'hC5``, ``arr_sop``
        1 and ``arr_eop`` 0 raises ``config_valid`` where the stepping stores a
@@ -269,14 +270,14 @@ the stepping's documents carry each fix.
        and the check requires exactly that set.
      - ``make config-eco-difference``, which also failed once on a netlist
        with one more gate changed
-     - open
+     - passed
    * - FR-4
      - No ASAP7 7.5-track library has a multiplexer, so a cluster with a MUX2
        cannot be built.
      - low
      - AO22 with an inverter stands in for the multiplexer.
      - The spare check's count of each cluster's kinds
-     - open
+     - passed
    * - FR-5
      - The 935 MHz configuration kept ports, logic, clock tree, pins, pin order
        and outline, but neither the supply grid nor the macros, so a script
@@ -286,8 +287,9 @@ the stepping's documents carry each fix.
      - Both ECO configurations keep the M8, V8 and M9 shapes, and the
        floorplan check compares each ECO revision's macro places and
        orientations with the base's final DEF.
-     - The release run of both ECO configurations, and the floorplan check's
-       macro comparison (``make eco-macros``, ``make config-eco-macros``),
-       which failed once on a copy of the ECO revision's DEF with one macro
-       moved by one site
-     - open
+     - The frozen check of both ECO configurations (runs
+       signoff-config-eco-01 and a run of the 935 MHz configuration with
+       ``--only frozen``), and the floorplan check's macro comparison
+       (``make eco-macros``, ``make config-eco-macros``), which failed once
+       on a copy of the ECO revision's DEF with one macro moved by one site
+     - passed

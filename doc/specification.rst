@@ -1098,6 +1098,26 @@ macro, corrupts data only when the pointer window reads pairs in consecutive
 cycles, and the starve run now forces such reads (run record Mutant 15:
 reads in consecutive cycles).
 
+The configuration stepping's testbench is the released one with the patch
+``eco/config/tb.patch``, written from the interface specification by an
+author other than the RTL change's. Its reference model takes only a one-cell
+``8'hC5`` packet as a configuration cell, and its ``config`` run sends
+configuration cells as one-cell packets and then runs every case of the new
+rule, because the sign-off command allows a bench twelve runs. In 48 directed
+rounds each lane gets a queue of its own, enabled or disabled, and one case:
+``8'hC5`` as the first, a middle or the last cell of a packet, with ``arr_eop``
+alone or neither flag on a lane with no open packet, with ``arr_sop`` alone
+after a packet that had no end, a configuration cell between the cells of a
+packet on its lane, or a packet of ``8'hC5`` cells. Each such data cell
+carries a setting that would flip a probe queue, so a cell wrongly taken for
+configuration changes the fate of the probe packet that follows. In every
+fourth round all lanes run the same case in the same cycle. 4,000 cycles of
+random traffic follow, with ``8'hC5`` in 30% of the cells of multi-cell
+packets, configuration cells before and inside packets, stray cells and
+packets with no end. The run counts 14 cases in each part and fails if any
+count is zero. The released runs stay as they are. On the unpatched RTL the
+patched ``config`` run fails, and the other eleven pass.
+
 Block recycling
 ~~~~~~~~~~~~~~~
 

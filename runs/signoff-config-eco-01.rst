@@ -56,3 +56,23 @@ testbench patch with twelve runs.
 A run of the 935 MHz configuration with ``--only frozen``, after that
 configuration gained the M8, V8 and M9 layers, passed 9 of 9 on its
 unchanged layout.
+
+Run signoff-config-eco-02 gave, in 9 min::
+
+  PASS  design       14 of 14 items passed, 64 s
+  PASS  bench        16 of 16 items passed, 159 s
+  PASS  coverage     3 of 3 items passed, 180 s
+  PASS  gatesim      24 of 24 items passed, 487 s
+  PASS  mutants      2 of 2 items passed, 520 s
+  SIGNOFF PARTIAL cell_writer_config_eco (not signed off): 6 passed; not applicable: record; not run: ...
+
+Coverage was 100% of lines and branches, and mutants 29 of 30 and 20 of 20,
+with survivor 17 again. The patched testbench on the unpatched RTL (a scratch
+design description with ``rtl/`` and the patched copy of ``tb/``) failed the
+``config`` run at cycle 7682 with 109 errors, the first being::
+
+  ERROR: cycle 7682: link record of queue 90 opens block 30, but only 119 cells were accepted
+  ERROR: cycle 7683: queue 39 cell 101 (block d65e slot 1) written as desc f538527b00008c33 sop 0 eop 0, expected desc c501f7d49ee4261f sop 0 eop 0 (lane 1, arrival 7674)
+
+and passed the other eleven runs, since one-cell configuration packets act
+alike in both rules.

@@ -33,6 +33,23 @@ cell_writer_1ghz,setup_slack_ns,0.013445
 cell_writer_1ghz,synth_cells,79123
 cell_writer_1ghz,timed_endpoints,95836
 cell_writer_1ghz,wire_length_um,974470
+cell_writer_config_eco,bench_block_uses_min,6
+cell_writer_config_eco,bench_cells_per_cycle,7.419
+cell_writer_config_eco,bench_cells_per_cycle_banks8,8
+cell_writer_config_eco,bench_lane_to_write_cycles,8
+cell_writer_config_eco,cell_area_um2,15164.5
+cell_writer_config_eco,core_area_um2,32265.4
+cell_writer_config_eco,die_area_um2,33062.3
+cell_writer_config_eco,excepted_endpoints,18350
+cell_writer_config_eco,exceptions,13
+cell_writer_config_eco,hold_slack_ns,0.008708
+cell_writer_config_eco,max_delays_ns,5.9
+cell_writer_config_eco,period_ns,1.0695
+cell_writer_config_eco,power_mw,101.016
+cell_writer_config_eco,setup_slack_ns,0.010502
+cell_writer_config_eco,synth_cells,78439
+cell_writer_config_eco,timed_endpoints,95836
+cell_writer_config_eco,wire_length_um,975291
 cell_writer_eco,bench_block_uses_min,6
 cell_writer_eco,bench_cells_per_cycle,7.419
 cell_writer_eco,bench_cells_per_cycle_banks8,8

@@ -9,7 +9,8 @@ through an asynchronous prefetch queue in two SRAMs, and a link record leaves
 for every new block. The block is one flat ASAP7 layout with ten SRAM macros,
 built for 900 MHz at SS (0.63 V, 100 C). A timing ECO takes it to 935 MHz, and
 a 1 GHz grade is laid out afresh from the same RTL in the same outline, pins
-and supply grid.
+and supply grid. The configuration stepping is a functional ECO on the routed
+935 MHz database, in which only a one-cell packet can carry a setting.
 
 ![Floorplan of the routed base revision](doc/images/cell_writer_floorplan.png)
 
@@ -59,6 +60,22 @@ views, which are typical only and abstract, are estimates.
 | Equivalence | netlists equal to the RTL | passed (equiv, rtl); every final netlist proved by the own check | release runs, equivalence |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 20 of 20 in each configuration; survivor 17 is proved to change no output | release runs, mutant-01 |
 
+The configuration stepping (`cell_writer_config_eco`) is not yet released.
+Its figures come from its first sign-off run, signoff-config-eco-01, and the
+own checks on its final layout (run record config-eco-01).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| `clk_core` | 935 MHz (1.0695 ns), 33.3 ps setup uncertainty, setup at SS with 5% OCV, hold at SS and FF | met: setup +10.5 ps at SS (`arr_sop[7]` to lane 2's pending enable), hold +8.7 ps at FF | signoff-config-eco-01 |
+| Every `arr_desc`, `arr_sop` and `arr_eop` end at SS | met | 1,232 ends, worst +10.03 ps in the change's own report (+23.67 ps before) | config-eco-01 |
+| Changes | at most 4% of instances, spares included; no cell moved | 490 cells added (8 AND3, 2 buffers, 480 spare cells), none resized, moved or removed (0.47%) | config-eco-01, frozen |
+| Frozen to the 935 MHz revision | ports, pins, pin order, outline, clock tree, placement, M8/V8/M9 | unchanged (frozen 9 of 9) | signoff-config-eco-01 |
+| Equivalence | final netlist equal to the patched RTL's synthesis; the 935 MHz netlist differs at exactly 72 registers | proved (equiv, rtl, and the own proofs); the 935 MHz netlist differs at exactly the 72 listed registers | signoff-config-eco-01, config-eco-checks |
+| Spare clusters | combinational only, inputs tied, outputs open, no row point farther than 20 um | 48 clusters of 10 cells; farthest point 19.1 um | check_targets.py |
+| Vt mix, skew, M7, drop | SLVT at most 25%, skew under 40 ps, a third of M7, 2.5% a rail | 4.0%; `clk_core` 39.6 ps, `clk_dq` 15.4 ps; 33.8%; 1.54% (estimate) | check_targets.py, signoff-config-eco-01 |
+| Throughput | at least 7.0; banks8 8.000; lane to write at most 10 | 7.419; 8.000; 8 | bench on the patched copy |
+| Power | - | 101.0 mW (estimate) | signoff-config-eco-01 |
+
 ## Power by class
 
 `scripts/power_classes.py` groups each sign-off run's power by class. The SRAM
@@ -66,19 +83,21 @@ rows are estimates: the fake views draw about 4.9 mW a macro at 900 MHz,
 almost all internal power that follows the clock, and the limits add 1.5 mW a
 macro on top. The logic is about 34 mW in the base and 39 mW in the grade.
 
-| Class | Base, 900 MHz (mW) | ECO, 935 MHz (mW) | Grade, 1 GHz (mW) |
-|---|---|---|---|
-| SRAM views (10, estimate) | 49.3 | 50.9 | 54.1 |
-| SRAM allowance of the limits (estimate) | 15.0 | 15.0 | 15.0 |
-| Flops (18,082) | 15.0 | 15.5 | 16.5 |
-| Other logic | 11.0 | 11.4 | 12.6 |
-| Clock tree buffers | 6.9 | 7.1 | 8.4 |
-| Hold buffers | 0.8 | 0.9 | 1.1 |
-| Clock gates (184) | 0.2 | 0.2 | 0.2 |
-| Total | 98.1 | 101.0 | 107.9 |
+| Class | Base, 900 MHz (mW) | ECO, 935 MHz (mW) | Grade, 1 GHz (mW) | Stepping, 935 MHz (mW) |
+|---|---|---|---|---|
+| SRAM views (10, estimate) | 49.3 | 50.9 | 54.1 | 50.9 |
+| SRAM allowance of the limits (estimate) | 15.0 | 15.0 | 15.0 | 15.0 |
+| Flops (18,082) | 15.0 | 15.5 | 16.5 | 15.5 |
+| Other logic | 11.0 | 11.4 | 12.6 | 11.4 |
+| Clock tree buffers | 6.9 | 7.1 | 8.4 | 7.1 |
+| Hold buffers | 0.8 | 0.9 | 1.1 | 0.9 |
+| Clock gates (184) | 0.2 | 0.2 | 0.2 | 0.2 |
+| Total | 98.1 | 101.0 | 107.9 | 101.0 |
 
-The figures are those of the 1.1 release runs, which equal those of runs
-release-01, release-eco-01 and signoff-1ghz-01 on the same layouts.
+The figures of the first three columns are those of the 1.1 release runs,
+which equal those of runs release-01, release-eco-01 and signoff-1ghz-01 on
+the same layouts. The stepping's come from run signoff-config-eco-01, where
+its 490 new cells, the spares among them, add about 0.003 mW to other logic.
 
 ## Status
 
@@ -95,9 +114,22 @@ then the tail banks' read data into the allocator (+33.5 ps). Every other
 class has more than 40 ps (`flow/report_path_classes.tcl` with
 `REPORT_SLACK_MAX=40` on the grade's final layout).
 
-`make signoff` builds the three revisions, runs the own checks on each final
-layout, checks that the released layouts rebuild unchanged, and runs the
-three sign-off runs one after the other, because two side by side took more
+The configuration stepping changes the function for the first time since
+1.0, as patches in `eco/config/` applied to a copy, so `rtl/` and `tb/` stay
+as released. Its change script found every lane's type compare from the
+registers it feeds and joined `arr_sop` and `arr_eop` to it through a new AND3
+beside it, one level before its last gate, because the library has no AND
+cell of six inputs. It placed 48 spare clusters, moved and resized nothing,
+and left every `arr_desc`, `arr_sop` and `arr_eop` end at +10.03 ps or more
+at SS (run config-eco-01). Its first sign-off run passed every layout, timing
+and logic check and failed on two faults of the testbench patch, since fixed
+(run signoff-config-eco-01); its function group then passed on the fixed
+patch (run signoff-config-eco-02). Release 1.2, one clean-clone
+`make signoff SIGNOFF_ARGS=--release` of all four revisions, has not been run.
+
+`make signoff` builds the four revisions, runs the own checks on each final
+layout, checks that the layouts of 1.1 rebuild unchanged, and runs the
+four sign-off runs one after the other, because two side by side took more
 than the machine's 47 GB. It fails only at the end with the list of failed
 steps. `SIGNOFF_ARGS=--release` makes them release runs, which compare their
 figures with the committed ones; `SIGNOFF_ARGS=--record` writes those figures
@@ -126,9 +158,16 @@ Open:
   left CI when those runs took on block recycling (the testbench allows twelve
   runs); `reset_close` still resets with fresh pointers. The testbench is now
   held as released, and no fault was found in it this release.
-- CI took 22 minutes in a fresh clone of the release commit with nothing
-  else running (23.5 beside a sign-off run), above its aim of 20 minutes; the
-  grade adds about five of them.
+- Release 1.2 is not yet run: the configuration stepping has passed every
+  check of the sign-off command in two runs (signoff-config-eco-01 and -02),
+  not yet in one whole run, and not with the release bars.
+- The stepping's change script repeats the change count of the timing round's
+  script (`duplicates`), because sharing it would change the released round's
+  inputs.
+- The stepping's testbench runs its new cases at the end of the `config` run,
+  since the sign-off command allows a bench twelve runs. An 8'hC5 data cell
+  wrongly taken for a mark setting is caught only through the `fr_request`
+  checks, while enable settings are caught directly by probe packets.
 
 ## Working with the repository
 
@@ -145,15 +184,16 @@ You need these tools on the path:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: sign-off's source checks (lock, design, bench, coverage, mutants), synthesis through placement, the equivalence proof of the placed netlist, sign-off's early run on the placed DEF, the floorplan check, the four-state reset simulation and the scan shift through every chain, then the 1 GHz grade through placement with its proof, early run and floorplan check (about 20 minutes) |
+| `make ci` | The test command that CI runs, in three groups side by side: sign-off's source checks (lock, design, bench, coverage, mutants) and the stepping's lock, design and bench checks on its patched copy; the base through placement with the equivalence proof of the placed netlist, sign-off's early run on the placed DEF, the floorplan check, the four-state reset simulation and the scan shift through every chain; the 1 GHz grade through placement with its proof, early run and floorplan check |
 | `make bench` | The testbench's twelve runs on the RTL |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make synth floorplan place cts route final` | The layout flow, stage by stage; a stage runs again only when its inputs' content changes |
 | `make checks` | Equivalence, scan shift through every chain, four-state reset simulation, and the targets that sign-off does not measure |
 | `make eco` | The timing ECO of the routed base to 935 MHz, to GDS, under `build/eco/` |
 | `make 1ghz-final` | The 1 GHz grade to GDS under `build/1ghz/`; any flow or check target takes the prefix `1ghz-` (`1ghz-place`, `1ghz-handoff`, `1ghz-final-checks`) |
+| `make config-eco` | The configuration stepping: the patched copy in `build/config_eco/src/`, the synthesis of the patched RTL, and the change on the routed 935 MHz database to GDS; `config-eco-bench`, `config-eco-checks` and `config-eco-handoff` run its testbench, own checks and hand-off views |
 | `make handoff`, `make eco-handoff`, `make 1ghz-handoff` | GDS, LEF, Liberty and SPEF by corner, netlist and stand-alone SDC by mode and corner of each revision under `build/handoff/`, read back against the outline and port budgets |
-| `make signoff` | All three revisions to GDS, the own checks on each, the checksums of the released layouts, a whole sign-off run of each one after the other, and power by class (`scripts/signoff.sh`; 2 h 53 min in the 1.1 release run, against 1 h 46 min to 3 h 25 min for the two revisions of 1.0) |
+| `make signoff` | All four revisions to GDS, the own checks on each, the checksums of the layouts of 1.1, a whole sign-off run of each one after the other, and power by class (`scripts/signoff.sh`; 2 h 53 min for three revisions in the 1.1 release run) |
 | `make mutant-proof` | The proof that the surviving mutant changes no output (outside CI) |
 | `make floorplan-picture` | The floorplan picture above, from the routed base |
 
@@ -164,14 +204,14 @@ flat.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `rtl/macros/` has the SRAM behavioural models |
-| `tb/`, `tests/` | Testbench, reference model and dequeue-side model; small benches for the own checks; `tests/cases/` holds the mutant patches |
+| `tb/`, `tests/` | Testbench, reference model and dequeue-side model, held as released; small benches for the own checks; `tests/cases/` holds the mutant patches and the registers at which the 935 MHz netlist must differ from the stepping |
 | `model/` | Murphi models of the tail-state pipeline and the link records |
 | `constraints/` | SDC for the functional and scan shift modes, and the functional periods of the ECO revision and the 1 GHz grade |
-| `eco/` | The timing ECO round script, its settings and the ECO revision's design description |
+| `eco/` | The timing ECO round script, its settings and the ECO revision's design description; `eco/config/` holds the configuration stepping's RTL and testbench patches, change script, settings and design description |
 | `flow/` | Floorplan, power grid, scan, clock tree, hand-off and report scripts, the flow settings and the 1 GHz grade's settings over them |
 | `designs/` | The 1 GHz grade's design description |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | Sign-off configurations of the three revisions and their shared settings, the specification's locked limits, and the pending list |
+| `signoff/` | Sign-off configurations of the four revisions and their shared settings, the specification's locked limits, and the pending list |
 | `scripts/` | `make signoff`'s steps, own checks, the views' read-back, power by class, the floorplan picture and the depth study |
 | `doc/` | Specification, interface specification, integration notes, design review, protocol models |
 | `runs/` | Table of runs (`runs/runs.csv`), sign-off figures (`runs/signoff.csv`) and a record of each deciding run |
