@@ -33,14 +33,22 @@ Four earlier runs of the script decided how the flags reach the decode.
    nearest breaking a tie, gave the run above. No end was below the 5 ps at
    which the script sizes cells in place, so nothing was resized.
 
+The sign-off command's frozen check later counted 97 rerouted nets. A
+comparison of the two final DEFs, net by net, gives the 82 that the script
+routed (24 existing nets and 58 new ones) and 15 neighbouring nets whose
+wires the router moved while it cleared its violations.
+
 The fifth run renamed the two pin buffers, whose instance and output net had
 the same name, which the sign-off command's netlist reader refused; its
 figures are those above.
 
 The table gives the worst setup slack at SS of every end that a path from
-``arr_desc``, ``arr_sop`` or ``arr_eop`` reaches (``lane_ends_start.tsv`` and
-``lane_ends_change.tsv`` in the run's results), grouped by register. The
-decode's new paths from the flags are the cause of every drop.
+``arr_desc``, ``arr_sop`` or ``arr_eop`` reaches, grouped by register. The
+change script writes these ends before and after the change
+(``lane_ends_start.tsv`` and ``lane_ends_change.tsv`` in the run's results),
+and ``runs/config-eco-01-lane-ends.tsv`` joins the two files, end by end, in
+order of the slack after. The decode's new paths from the flags are the cause
+of every drop.
 
 ================================== ===== ============ =========== ================
 Ends                               Count Before (ps)  After (ps)  Largest change
@@ -84,8 +92,10 @@ Checks on the final layout:
   64 of them ``u_config.queue_enable`` bits not on the list.
 - The spare check found 48 clusters of 10 cells, 912 inputs on their own
   cluster's tie cell, 432 open outputs, and 19.1 um as the farthest any row
-  point lies from a cluster, at (52.56, 1.22). It failed on a test layout with
-  one cluster removed (23.5 um), on an untied input and on a connected output.
+  point lies from a cluster, at (52.56, 1.22). On a copy of this final DEF
+  without cluster ``spare_2_3`` it failed with 23.4 um at (61.67, 100.84).
+  It also failed on test layouts with an untied input and with a connected
+  output.
 - The ten macros stand where and as the base's final DEF has them. The same
   comparison failed on a copy of the ECO revision's DEF with one macro moved
   by one site.
