@@ -1018,6 +1018,9 @@ puts a new AND3 of ``arr_sop``, ``arr_eop`` and one descriptor bit on the last
 gate's input that the bit drives straight from its input buffer, choosing the
 input with the most setup slack. The flags thus join in parallel with the
 compare's other branches, and the last gate keeps its cell, place and loads.
+An AND5 in place of an AND4, fed by an AND2 of the flags, would have needed
+one more site beside each last gate, and lane 5's AND4 has cells on both
+sides, so it would have had to move or be removed.
 The flags come from the net of each flag's buffer tree that the fewest buffers
 reach with a load within 50 um of the decode. In lane 7 the first buffer of
 both flags stands about 100 um north of the pins, where repair placed it
