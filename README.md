@@ -164,6 +164,9 @@ Open:
 - The stepping's change script repeats the change count of the timing round's
   script (`duplicates`), because sharing it would change the released round's
   inputs.
+- CI took 9 min 3 s in a fresh clone of commit `c9d807b` with nothing else
+  running, against 22 min for 1.1, since its three groups now run side by
+  side. It has not yet been timed on the landing itself.
 - The stepping's testbench runs its new cases at the end of the `config` run,
   since the sign-off command allows a bench twelve runs. An 8'hC5 data cell
   wrongly taken for a mark setting is caught only through the `fr_request`
