@@ -30,6 +30,7 @@ help:
 	@echo "make signoff          every revision to GDS, its own checks and the sign-off command"
 	@echo "make 1ghz-final       the 1 GHz grade to GDS (any flow target with the prefix 1ghz-)"
 	@echo "make eco              the timing ECO of the routed base to 935 MHz"
+	@echo "make config-eco       the configuration stepping on the routed 935 MHz database"
 	@echo "make handoff          hand-off views of the base revision (eco-handoff: of the ECO)"
 	@echo "make floorplan-picture  floorplan picture of the routed base for the documents"
 	@echo "make mutant-proof     proof that the surviving mutant changes no output (outside CI)"
