@@ -89,6 +89,9 @@ build cell_writer_config_eco "config-eco config-eco-handoff"
 # The GDS is left out, because it carries the date it was written.
 step released-1.1 md5sum -c runs/release-1.1.md5 || :
 
+# The stepping's layout and reference, as its first sign-off runs judged them
+step stepping-layout md5sum -c runs/config-eco-01.md5 || :
+
 # Sign-off runs of the other revisions
 sign cell_writer_eco signoff/cell_writer_eco.toml eco-checks
 sign cell_writer_1ghz signoff/cell_writer_1ghz.toml 1ghz-final-checks
