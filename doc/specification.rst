@@ -1029,8 +1029,10 @@ new buffer at its pin.
 
 The new cells are placed in free sites beside the logic they join, with every
 cell of the 935 MHz revision locked, so no cell moves, none is removed and
-none is resized. Only the touched nets are routed again: the chosen bit nets,
-the flag nets, the new nets and the spare clusters' tie nets (82 in all).
+none is resized. Only the touched nets are freed and routed again: the chosen
+bit nets, the flag nets, the new nets and the spare clusters' tie nets (82 in
+all). The router also moved the wires of 15 neighbouring nets while it cleared
+its violations.
 After extraction every path from ``arr_desc``, ``arr_sop`` and ``arr_eop`` is
 reported at SS, and cells of that cone are sized in place, to cells of the
 same footprint, if any end is left below 5 ps. None was in run record
