@@ -57,3 +57,4 @@ config-eco-01,2026-12-21,a726a91,eco,1069.5,8.37,0,9.56,,0,15164,99935,"configur
 signoff-config-eco-01,2026-12-21,a726a91 (working tree),signoff,1069.5,10.5,0,8.7,,0,15164,99935,"SIGNOFF FAIL with --record (27 passed; failed design: 13 bench runs, coverage: compile error in the patched bench; 57 min); frozen 9 of 9; drop 1.54% (estimate); 101.0 mW (estimate); 29 of 30 mutants"
 signoff-config-eco-02,2026-12-21,1da30c8,signoff,1069.5,,,,,,,,"function group alone with --record (lock, design, bench, coverage, gatesim, mutants): 6 passed in 9 min; 12 bench runs; coverage 100%; 29 of 30 and 20 of 20 mutants"
 rehearsal-1.2,2026-12-21,c9d807b (clean clone),final,,,,,,,,,".ci/run passed in 543 s; all four revisions and their views built in 19 min 12 s after CI; release-1.1.md5 matched; the stepping's layout and synthesis equal those of signoff-config-eco-01; config-eco-checks passed; no sign-off run"
+signoff-config-eco-03,2026-12-21,939c894,signoff,1069.5,10.5,0,8.7,,0,15164,99935,"SIGNOFF PASS with --release in the working checkout (30 passed; 47 min); record 19 of 19; frozen 9 of 9; layout equal by checksum to the clean-clone rehearsal's"

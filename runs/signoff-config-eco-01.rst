@@ -76,3 +76,19 @@ design description with ``rtl/`` and the patched copy of ``tb/``) failed the
 
 and passed the other eleven runs, since one-cell configuration packets act
 alike in both rules.
+
+Run signoff-config-eco-03 is a whole run with ``--release`` in the working
+checkout at commit ``939c894``, on the layout whose checksums
+``runs/config-eco-01.md5`` gives and which the clean clone of the rehearsal
+rebuilt to the same checksums. It took 47 min at ``-j 8``::
+
+  PASS  frozen       9 of 9 items passed, 355 s
+  PASS  slack        36 of 36 items passed, 481 s
+  PASS  mutants      2 of 2 items passed, 1915 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS cell_writer_config_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report gives ``release: true``, with the figures of the runs before:
+setup +10.5 ps at SS, hold +8.7 ps at FF, 101.0 mW, 15,164 um2 of cells. It
+is not release 1.2, which is one clean-clone ``make signoff`` of all four
+revisions.

@@ -61,15 +61,16 @@ views, which are typical only and abstract, are estimates.
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 20 of 20 in each configuration; survivor 17 is proved to change no output | release runs, mutant-01 |
 
 The configuration stepping (`cell_writer_config_eco`) is not yet released.
-Its figures come from its first sign-off run, signoff-config-eco-01, and the
-own checks on its final layout (run record config-eco-01).
+Its figures come from its sign-off runs, signoff-config-eco-01 and -03 (the
+second a whole run with the release bars, `SIGNOFF PASS`), and the own checks
+on its final layout (run record config-eco-01).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core` | 935 MHz (1.0695 ns), 33.3 ps setup uncertainty, setup at SS with 5% OCV, hold at SS and FF | met: setup +10.5 ps at SS (`arr_sop[7]` to lane 2's pending enable), hold +8.7 ps at FF | signoff-config-eco-01 |
+| `clk_core` | 935 MHz (1.0695 ns), 33.3 ps setup uncertainty, setup at SS with 5% OCV, hold at SS and FF | met: setup +10.5 ps at SS (`arr_sop[7]` to lane 2's pending enable), hold +8.7 ps at FF | signoff-config-eco-03 |
 | Every `arr_desc`, `arr_sop` and `arr_eop` end at SS | met | 1,232 ends, worst +10.03 ps in the change's own report (+23.67 ps before) | config-eco-01 |
 | Changes | at most 4% of instances, spares included; no cell moved | 490 cells added (8 AND3, 2 buffers, 480 spare cells), none resized, moved or removed (0.47%) | config-eco-01, frozen |
-| Frozen to the 935 MHz revision | ports, pins, pin order, outline, clock tree, placement, M8/V8/M9 | unchanged (frozen 9 of 9) | signoff-config-eco-01 |
+| Frozen to the 935 MHz revision | ports, pins, pin order, outline, clock tree, placement, M8/V8/M9 | unchanged (frozen 9 of 9) | signoff-config-eco-03 |
 | Equivalence | final netlist equal to the patched RTL's synthesis; the 935 MHz netlist differs at exactly 72 registers | proved (equiv, rtl, and the own proofs); the 935 MHz netlist differs at exactly the 72 listed registers | signoff-config-eco-01, config-eco-checks |
 | Spare clusters | combinational only, inputs tied, outputs open, no row point farther than 20 um | 48 clusters of 10 cells; farthest point 19.1 um | check_targets.py |
 | Vt mix, skew, M7, drop | SLVT at most 25%, skew under 40 ps, a third of M7, 2.5% a rail | 4.0%; `clk_core` 39.6 ps, `clk_dq` 15.4 ps; 33.8%; 1.54% (estimate) | check_targets.py, signoff-config-eco-01 |
@@ -124,7 +125,11 @@ and left every `arr_desc`, `arr_sop` and `arr_eop` end at +10.03 ps or more
 at SS (run config-eco-01). Its first sign-off run passed every layout, timing
 and logic check and failed on two faults of the testbench patch, since fixed
 (run signoff-config-eco-01); its function group then passed on the fixed
-patch (run signoff-config-eco-02). Release 1.2, one clean-clone
+patch (run signoff-config-eco-02). A whole run with the release bars then
+gave `SIGNOFF PASS cell_writer_config_eco: 30 passed` (run
+signoff-config-eco-03), in the working checkout, on a layout that a clean
+clone rebuilt to the same checksums (run record Release 1.2: CI and the
+builds in a clean clone). Release 1.2, one clean-clone
 `make signoff SIGNOFF_ARGS=--release` of all four revisions, has not been run.
 
 CI runs its three groups side by side and took 9 min 3 s in a fresh clone of
@@ -161,9 +166,11 @@ Open:
   left CI when those runs took on block recycling (the testbench allows twelve
   runs); `reset_close` still resets with fresh pointers. The testbench is now
   held as released, and no fault was found in it this release.
-- Release 1.2 is not yet run: the configuration stepping has passed every
-  check of the sign-off command in two runs (signoff-config-eco-01 and -02),
-  not yet in one whole run, and not with the release bars.
+- Release 1.2 is not yet run. The configuration stepping has `SIGNOFF PASS`
+  with the release bars in the working checkout (signoff-config-eco-03), and
+  a clean clone rebuilt every revision and the stepping's layout unchanged
+  without the sign-off runs, but the four sign-off runs of one clean-clone
+  release run, about four hours, are still to come.
 - The stepping's change script repeats the change count of the timing round's
   script (`duplicates`), because sharing it would change the released round's
   inputs.
