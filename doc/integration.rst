@@ -244,8 +244,9 @@ top's grid may drop at most 2.5% at the block's pins. The sign-off runs of the
 workload give 98.1 mW for the base revision, 101.0 mW for the ECO revision
 and 107.9 mW for the 1 GHz grade, with 1.5 mW for each of the ten SRAM
 macros, and a drop of 1.52%, 1.54% and 2.36% (runs release-02,
-release-eco-02 and release-1ghz-01, estimates). All three stay within the
-block's 2.5%, so the top's share is the same for every grade.
+release-eco-02 and release-1ghz-01, estimates). The configuration stepping
+gives 101.0 mW and 1.54% (run signoff-config-eco-03, estimates). All stay
+within the block's 2.5%, so the top's share is the same for every revision.
 
 
 Test
