@@ -58,3 +58,7 @@ signoff-config-eco-01,2026-12-21,a726a91 (working tree),signoff,1069.5,10.5,0,8.
 signoff-config-eco-02,2026-12-21,1da30c8,signoff,1069.5,,,,,,,,"function group alone with --record (lock, design, bench, coverage, gatesim, mutants): 6 passed in 9 min; 12 bench runs; coverage 100%; 29 of 30 and 20 of 20 mutants"
 rehearsal-1.2,2026-12-21,c9d807b (clean clone),final,,,,,,,,,".ci/run passed in 543 s; all four revisions and their views built in 19 min 12 s after CI; release-1.1.md5 matched; the stepping's layout and synthesis equal those of signoff-config-eco-01; config-eco-checks passed; no sign-off run"
 signoff-config-eco-03,2026-12-21,939c894,signoff,1069.5,10.5,0,8.7,,0,15164,99935,"SIGNOFF PASS with --release in the working checkout (30 passed; 47 min); record 19 of 19; frozen 9 of 9; layout equal by checksum to the clean-clone rehearsal's"
+release-03,2026-12-21,70dbd27 (clean clone),signoff,1111,31.3,0,8.7,,0,15120,99445,"make signoff --release of four revisions on a machine with no build cache: base SIGNOFF PASS (29 passed; 64 min); record 19 of 19; release-1.1.md5 checksums matched"
+release-eco-03,2026-12-21,70dbd27 (clean clone),signoff,1069.5,15.6,0,8.7,,0,15120,99445,"same make signoff: 935 MHz SIGNOFF PASS (30 passed; 75 min); record 19 of 19; frozen 9 of 9 with the M8, V8 and M9 shapes"
+release-1ghz-02,2026-12-21,70dbd27 (clean clone),signoff,1000,13.4,0,9.5,,0,15264,100926,"same make signoff: 1 GHz grade SIGNOFF PASS (30 passed; 74 min); record 19 of 19; drop 2.36% VSS (estimate)"
+release-config-eco-01,2026-12-21,70dbd27 (clean clone),signoff,1069.5,10.5,0,8.7,,0,15164,99935,"same make signoff: configuration stepping SIGNOFF PASS (30 passed; 69 min); record 19 of 19; frozen 9 of 9; layout and patched synthesis equal to config-eco-01.md5; make signoff exit 0 in 4 h 51 min"

@@ -14,68 +14,68 @@ and supply grid. The configuration stepping is a functional ECO on the routed
 
 ![Floorplan of the routed base revision](doc/images/cell_writer_floorplan.png)
 
-Rawlins-CW 1.1 is signed off on all three revisions with the release bars. In
-a clean clone of commit `fea906d` with no `build/`,
-`make signoff SIGNOFF_ARGS=--release` rebuilt the base, the ECO revision and
-the 1 GHz grade from the RTL to GDS, passed every own check on each final
-layout, found the released 1.0 layouts rebuilt byte for byte, and ran the
-three sign-off runs with `--release`, one after the other. All three ended in
-`SIGNOFF PASS` (runs `release-02`, `release-eco-02` and `release-1ghz-01`,
-run record Release 1.1), and their `record` checks found every main figure
-within 2% of the committed sign-off figures. The tag `v1.1` marks the commit
-that adds those runs' records; the commits after `fea906d` change only
-documents, run records and a report script that no build step runs. The
-items under Open below remain.
+Rawlins-CW 1.2 is signed off on all four revisions with the release bars. In
+a clean clone of commit `70dbd27` with no `build/`, on a machine with no build
+cache, `make signoff SIGNOFF_ARGS=--release` rebuilt the base, the 935 MHz
+revision, the 1 GHz grade and the configuration stepping from the RTL to GDS,
+passed every own check on each final layout, found the layouts of 1.1 and the
+stepping rebuilt byte for byte, and ran the four sign-off runs with
+`--release`, one after the other. All four ended in `SIGNOFF PASS` (runs
+`release-03`, `release-eco-03`, `release-1ghz-02` and `release-config-eco-01`,
+run record Release 1.2), and their `record` checks found every main figure
+within 2% of the committed sign-off figures. The tag `v1.2` marks the commit
+that adds those runs' records; the commits after `70dbd27` change only run
+records and this file. The items under Open below remain.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.1 (runs release-02,
-release-eco-02 and release-1ghz-01, their own checks and hand-off read-back)
-unless the last column names another run. The run records
+Every figure comes from the release run of 1.2 (runs release-03,
+release-eco-03, release-1ghz-02 and release-config-eco-01, their own checks
+and hand-off read-back) unless the last column names another run. The run records
 are in `runs/`. Timing, power and drop figures that rest on the fake SRAM
 views, which are typical only and abstract, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core`, base | 900 MHz (1.111 ns), setup at SS with 5% OCV, hold at SS and FF | met: setup +31.3 ps at SS, hold +8.7 ps at FF | release-02 |
-| `clk_core`, ECO | 935 MHz (1.0695 ns), 33.3 ps setup uncertainty | met: setup +15.6 ps at SS, hold +8.7 ps at FF; the configuration's goal holds the period to 1.0695 ns | release-eco-02 |
-| `clk_core`, 1 GHz grade | 1.000 ns, 33.3 ps setup uncertainty (the limits' figure, above 3% of the period) | met: setup +13.4 ps at SS, hold +9.5 ps at FF; the configuration's goal holds the period to 1.000 ns | release-1ghz-01 |
-| `clk_dq` | 800 MHz (1.25 ns) | met in the same checks | all three |
-| ECO changes | at most 4% of instances: sizes, Vt, buffers, local moves | 39 cells resized, 7 of them moved, no cell added (0.04%); frozen check passed | eco-04, release-eco-02 |
-| Grade frozen to the base | ports, pins, pin order, outline, M8/V8/M9 shapes | unchanged (frozen 7 of 7) | release-1ghz-01 |
-| Released layouts | rebuilt unchanged | base final DEF, final and synthesis netlists and ECO final DEF and netlist equal to 1.0's by checksum (`runs/release-1.0.md5`) | release run of 1.1 |
-| Throughput, eight-cell bursts | at least 7.0 cells a cycle | 7.409 base, 7.419 ECO, 7.407 grade | bench `workload` |
+| `clk_core`, base | 900 MHz (1.111 ns), setup at SS with 5% OCV, hold at SS and FF | met: setup +31.3 ps at SS, hold +8.7 ps at FF | release-03 |
+| `clk_core`, ECO | 935 MHz (1.0695 ns), 33.3 ps setup uncertainty | met: setup +15.6 ps at SS, hold +8.7 ps at FF; the configuration's goal holds the period to 1.0695 ns | release-eco-03 |
+| `clk_core`, 1 GHz grade | 1.000 ns, 33.3 ps setup uncertainty (the limits' figure, above 3% of the period) | met: setup +13.4 ps at SS, hold +9.5 ps at FF; the configuration's goal holds the period to 1.000 ns | release-1ghz-02 |
+| `clk_dq` | 800 MHz (1.25 ns) | met in the same checks | all four |
+| ECO changes, 935 MHz | at most 4% of instances: sizes, Vt, buffers, local moves | 39 cells resized, 7 of them moved, no cell added (0.04%); frozen check passed | eco-04, release-eco-03 |
+| Grade frozen to the base | ports, pins, pin order, outline, M8/V8/M9 shapes | unchanged (frozen 7 of 7) | release-1ghz-02 |
+| Released layouts | rebuilt unchanged | the final DEFs and netlists and the synthesis netlists of 1.0 and 1.1 (eight files) equal by checksum (`runs/release-1.1.md5`), and the stepping's equal to those of its sign-off runs (`runs/config-eco-01.md5`) | release run of 1.2 |
+| Throughput, eight-cell bursts | at least 7.0 cells a cycle | 7.409 base, 7.419 ECO, 7.407 grade, 7.419 stepping | bench `workload` |
 | Throughput, eight queues in eight tail banks | 8 cells a cycle | 8.000 | bench `banks8` |
 | Lane to bank write | at most 10 cycles | 8 | bench `banks8` |
 | Bank queue depth | 1 to 4, nearest 50,000 cells among those that meet throughput | 1 | depth study |
 | Cells | about 50,000 (plan); the limits plan 100,000 | 79,169 after synthesis and 99,445 after layout (base); 79,123 and 100,926 (grade) | release runs, check_targets.py |
-| Outline | 33,000 to 33,100 um2, near 1.5:1, 46% starting utilization | 148.608 x 222.480 um (33,062 um2, 1.497:1), 46.2%, all three | goals, check_targets.py |
-| Vt mix | SLVT at most 25% of cells, every revision | 4.0% base, 4.0% ECO, 11.1% grade | check_targets.py |
+| Outline | 33,000 to 33,100 um2, near 1.5:1, 46% starting utilization | 148.608 x 222.480 um (33,062 um2, 1.497:1), 46.2%, all four | goals, check_targets.py |
+| Vt mix | SLVT at most 25% of cells, every revision | 4.0% base, 4.0% ECO, 11.1% grade, 4.0% stepping | check_targets.py |
 | Signal layers | M1 to M7, supply on M8 and M9 | met | routing |
-| M7 reservation | a third of the tracks | 33.8% (784 of 2,322 in 49 stripes), open in the hand-off LEF, all three | check_targets.py, hand-off read-back |
-| Static IR drop | at most 2.5% a rail | base 1.52%, ECO 1.54%, grade 2.36% on VSS (estimates) | release runs |
-| Clock skew | under 40 ps at SS on each clock, registers and SRAM clock pins, final database with parasitics | `clk_core` 39.6 ps base and ECO, 34.5 ps grade; `clk_dq` 15.4 and 23.5 ps | check_targets.py |
-| Scan | full scan, one clock a chain | 18,058 flops on 16 chains; the shift simulation passes on every chain of all three | scan-shift |
+| M7 reservation | a third of the tracks | 33.8% (784 of 2,322 in 49 stripes), open in the hand-off LEF, all four | check_targets.py, hand-off read-back |
+| Static IR drop | at most 2.5% a rail | base 1.52%, ECO 1.54%, grade 2.36% on VSS, stepping 1.54% (estimates) | release runs |
+| Clock skew | under 40 ps at SS on each clock, registers and SRAM clock pins, final database with parasitics | `clk_core` 39.6 ps base, ECO and stepping, 34.5 ps grade; `clk_dq` 15.4 and 23.5 ps | check_targets.py |
+| Scan | full scan, one clock a chain | 18,058 flops on 16 chains; the shift simulation passes on every chain of all four | scan-shift |
 | DRC, LVS | no class of error beyond a stock block's | passed | release runs |
 | Equivalence | netlists equal to the RTL | passed (equiv, rtl); every final netlist proved by the own check | release runs, equivalence |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 20 of 20 in each configuration; survivor 17 is proved to change no output | release runs, mutant-01 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 20 of 20 in each configuration (the stepping's on its patched copy); survivor 17 is proved to change no output | release runs, mutant-01 |
 
-The configuration stepping (`cell_writer_config_eco`) is not yet released.
-Its figures come from its sign-off runs, signoff-config-eco-01 and -03 (the
-second a whole run with the release bars, `SIGNOFF PASS`), and the own checks
-on its final layout (run record config-eco-01).
+The configuration stepping (`cell_writer_config_eco`) is released in 1.2. Its
+timing, frozen and power figures come from its release run
+(release-config-eco-01), and the change's own figures from run record
+config-eco-01.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core` | 935 MHz (1.0695 ns), 33.3 ps setup uncertainty, setup at SS with 5% OCV, hold at SS and FF | met: setup +10.5 ps at SS (`arr_sop[7]` to lane 2's pending enable), hold +8.7 ps at FF | signoff-config-eco-03 |
+| `clk_core` | 935 MHz (1.0695 ns), 33.3 ps setup uncertainty, setup at SS with 5% OCV, hold at SS and FF | met: setup +10.5 ps at SS (`arr_sop[7]` to lane 2's pending enable), hold +8.7 ps at FF | release-config-eco-01 |
 | Every `arr_desc`, `arr_sop` and `arr_eop` end at SS | met | 1,232 ends, worst +10.03 ps in the change's own report (+23.67 ps before) | config-eco-01 |
 | Changes | at most 4% of instances, spares included; no cell moved | 490 cells added (8 AND3, 2 buffers, 480 spare cells), none resized, moved or removed (0.47%) | config-eco-01, frozen |
-| Frozen to the 935 MHz revision | ports, pins, pin order, outline, clock tree, placement, M8/V8/M9 | unchanged (frozen 9 of 9) | signoff-config-eco-03 |
-| Equivalence | final netlist equal to the patched RTL's synthesis; the 935 MHz netlist differs at exactly 72 registers | proved (equiv, rtl, and the own proofs); the 935 MHz netlist differs at exactly the 72 listed registers | signoff-config-eco-01, config-eco-checks |
+| Frozen to the 935 MHz revision | ports, pins, pin order, outline, clock tree, placement, M8/V8/M9 | unchanged (frozen 9 of 9) | release-config-eco-01 |
+| Equivalence | final netlist equal to the patched RTL's synthesis; the 935 MHz netlist differs at exactly 72 registers | proved (equiv, rtl, and the own proofs); the 935 MHz netlist differs at exactly the 72 listed registers | release-config-eco-01, config-eco-checks |
 | Spare clusters | combinational only, inputs tied, outputs open, no row point farther than 20 um | 48 clusters of 10 cells; farthest point 19.1 um | check_targets.py |
-| Vt mix, skew, M7, drop | SLVT at most 25%, skew under 40 ps, a third of M7, 2.5% a rail | 4.0%; `clk_core` 39.6 ps, `clk_dq` 15.4 ps; 33.8%; 1.54% (estimate) | check_targets.py, signoff-config-eco-01 |
-| Throughput | at least 7.0; banks8 8.000; lane to write at most 10 | 7.419; 8.000; 8 | bench on the patched copy |
-| Power | - | 101.0 mW (estimate) | signoff-config-eco-01 |
+| Vt mix, skew, M7, drop | SLVT at most 25%, skew under 40 ps, a third of M7, 2.5% a rail | 4.0%; `clk_core` 39.6 ps, `clk_dq` 15.4 ps; 33.8%; 1.54% (estimate) | check_targets.py, release-config-eco-01 |
+| Throughput | at least 7.0; banks8 8.000; lane to write at most 10 | 7.419; 8.000; 8 | bench on the patched copy, release-config-eco-01 |
+| Power | - | 101.02 mW (estimate) | release-config-eco-01 |
 
 ## Power by class
 
@@ -95,10 +95,10 @@ macro on top. The logic is about 34 mW in the base and 39 mW in the grade.
 | Clock gates (184) | 0.2 | 0.2 | 0.2 | 0.2 |
 | Total | 98.1 | 101.0 | 107.9 | 101.0 |
 
-The figures of the first three columns are those of the 1.1 release runs,
-which equal those of runs release-01, release-eco-01 and signoff-1ghz-01 on
-the same layouts. The stepping's come from run signoff-config-eco-01, where
-its 490 new cells, the spares among them, add about 0.003 mW to other logic.
+The figures are those that `make signoff` printed in the release run of 1.2,
+equal to those of the 1.1 release runs and of run signoff-config-eco-01 on
+the same layouts. In the stepping, the 490 new cells, the spares among them,
+add about 0.003 mW to other logic.
 
 ## Status
 
@@ -127,10 +127,9 @@ and logic check and failed on two faults of the testbench patch, since fixed
 (run signoff-config-eco-01); its function group then passed on the fixed
 patch (run signoff-config-eco-02). A whole run with the release bars then
 gave `SIGNOFF PASS cell_writer_config_eco: 30 passed` (run
-signoff-config-eco-03), in the working checkout, on a layout that a clean
-clone rebuilt to the same checksums (run record Release 1.2: CI and the
-builds in a clean clone). Release 1.2, one clean-clone
-`make signoff SIGNOFF_ARGS=--release` of all four revisions, has not been run.
+signoff-config-eco-03) in the working checkout. The release run of 1.2 gave
+`SIGNOFF PASS` on all four revisions in a clean clone (run record Release
+1.2).
 
 CI runs its three groups side by side and took 9 min 3 s in a fresh clone of
 commit `c9d807b` with nothing else running, against 22 min for 1.1.
@@ -166,11 +165,6 @@ Open:
   left CI when those runs took on block recycling (the testbench allows twelve
   runs); `reset_close` still resets with fresh pointers. The testbench is now
   held as released, and no fault was found in it this release.
-- Release 1.2 is not yet run. The configuration stepping has `SIGNOFF PASS`
-  with the release bars in the working checkout (signoff-config-eco-03), and
-  a clean clone rebuilt every revision and the stepping's layout unchanged
-  without the sign-off runs, but the four sign-off runs of one clean-clone
-  release run, about four hours, are still to come.
 - The stepping's change script repeats the change count of the timing round's
   script (`duplicates`), because sharing it would change the released round's
   inputs.
@@ -203,7 +197,7 @@ You need these tools on the path:
 | `make 1ghz-final` | The 1 GHz grade to GDS under `build/1ghz/`; any flow or check target takes the prefix `1ghz-` (`1ghz-place`, `1ghz-handoff`, `1ghz-final-checks`) |
 | `make config-eco` | The configuration stepping: the patched copy in `build/config_eco/src/`, the synthesis of the patched RTL, and the change on the routed 935 MHz database to GDS; `config-eco-bench`, `config-eco-checks` and `config-eco-handoff` run its testbench, own checks and hand-off views |
 | `make handoff`, `make eco-handoff`, `make 1ghz-handoff` | GDS, LEF, Liberty and SPEF by corner, netlist and stand-alone SDC by mode and corner of each revision under `build/handoff/`, read back against the outline and port budgets |
-| `make signoff` | All four revisions to GDS, the own checks on each, the checksums of the layouts of 1.1, a whole sign-off run of each one after the other, and power by class (`scripts/signoff.sh`; 2 h 53 min for three revisions in the 1.1 release run) |
+| `make signoff` | All four revisions to GDS, the own checks on each, the checksums of the layouts of 1.1, a whole sign-off run of each one after the other, and power by class (`scripts/signoff.sh`; 4 h 51 min for four revisions in the 1.2 release run) |
 | `make mutant-proof` | The proof that the surviving mutant changes no output (outside CI) |
 | `make floorplan-picture` | The floorplan picture above, from the routed base |
 
