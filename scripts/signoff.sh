@@ -87,10 +87,7 @@ build cell_writer_config_eco "config-eco config-eco-handoff"
 
 # Released layouts rebuilt unchanged
 # The GDS is left out, because it carries the date it was written.
-step released-1.1 md5sum -c runs/release-1.1.md5 || :
-
-# The stepping's layout and reference, as its first sign-off runs judged them
-step stepping-layout md5sum -c runs/config-eco-01.md5 || :
+step released-1.2 md5sum -c runs/release-1.2.md5 || :
 
 # Sign-off runs of the other revisions
 sign cell_writer_eco signoff/cell_writer_eco.toml eco-checks

@@ -23,9 +23,9 @@ stepping rebuilt byte for byte, and ran the four sign-off runs with
 `--release`, one after the other. All four ended in `SIGNOFF PASS` (runs
 `release-03`, `release-eco-03`, `release-1ghz-02` and `release-config-eco-01`,
 run record Release 1.2), and their `record` checks found every main figure
-within 2% of the committed sign-off figures. The tag `v1.2` marks the commit
-that adds those runs' records; the commits after `70dbd27` change only run
-records and this file. The items under Open below remain.
+within 2% of the committed sign-off figures. The tag `v1.2` marks commit
+`69c95b8`, which adds only those runs' records and this file to `70dbd27`.
+The items under Open below remain.
 
 ## Targets and results
 
@@ -135,9 +135,9 @@ CI runs its three groups side by side and took 9 min 3 s in a fresh clone of
 commit `c9d807b` with nothing else running, against 22 min for 1.1.
 
 `make signoff` builds the four revisions, runs the own checks on each final
-layout, checks that the layouts of 1.1 rebuild unchanged, and runs the
-four sign-off runs one after the other, because two side by side took more
-than the machine's 47 GB. It fails only at the end with the list of failed
+layout, checks that the layouts of 1.2 rebuild unchanged
+(`runs/release-1.2.md5`), and runs the four sign-off runs one after the
+other, because two side by side took more than the machine's 47 GB. It fails only at the end with the list of failed
 steps. `SIGNOFF_ARGS=--release` makes them release runs, which compare their
 figures with the committed ones; `SIGNOFF_ARGS=--record` writes those figures
 after a change that moves them.
@@ -197,7 +197,7 @@ You need these tools on the path:
 | `make 1ghz-final` | The 1 GHz grade to GDS under `build/1ghz/`; any flow or check target takes the prefix `1ghz-` (`1ghz-place`, `1ghz-handoff`, `1ghz-final-checks`) |
 | `make config-eco` | The configuration stepping: the patched copy in `build/config_eco/src/`, the synthesis of the patched RTL, and the change on the routed 935 MHz database to GDS; `config-eco-bench`, `config-eco-checks` and `config-eco-handoff` run its testbench, own checks and hand-off views |
 | `make handoff`, `make eco-handoff`, `make 1ghz-handoff` | GDS, LEF, Liberty and SPEF by corner, netlist and stand-alone SDC by mode and corner of each revision under `build/handoff/`, read back against the outline and port budgets |
-| `make signoff` | All four revisions to GDS, the own checks on each, the checksums of the layouts of 1.1, a whole sign-off run of each one after the other, and power by class (`scripts/signoff.sh`; 4 h 51 min for four revisions in the 1.2 release run) |
+| `make signoff` | All four revisions to GDS, the own checks on each, the checksums of the layouts of 1.2, a whole sign-off run of each one after the other, and power by class (`scripts/signoff.sh`; 4 h 51 min for four revisions in the 1.2 release run) |
 | `make mutant-proof` | The proof that the surviving mutant changes no output (outside CI) |
 | `make floorplan-picture` | The floorplan picture above, from the routed base |
 
