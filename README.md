@@ -147,8 +147,8 @@ Open:
 - The grade's static drop is 2.36% on VSS against 2.5%, at a short row
   beside the prefetch macros where two SRAM clock branch buffers stand. The
   base's worst point is the same row (1.52%). No fix was tried.
-- The skew of `clk_core` in the base and ECO revisions meets its 40 ps target
-  by only 0.4 ps at SS.
+- The skew of `clk_core` in the base, the 935 MHz revision and the stepping,
+  which share one clock tree, meets its 40 ps target by only 0.4 ps at SS.
 - The grade keeps the limits' setup uncertainty of 33.3 ps, as the ECO
   revision does, which is stricter than the 30 ps that 3% of its period gives.
 - Sign-off's `drc` judges a sample of the die's 10 um windows, as the tool
