@@ -14,7 +14,8 @@ check. The machine was a fresh one with no build cache. The command rebuilt
 the four revisions from the RTL to GDS, ran the own checks on each final
 layout, compared the layouts of 1.1 and the stepping with their committed
 checksums, and ran the four sign-off runs one after the other, each into its
-own folder under ``build/signoff/``. It exited 0 after 4 h 51 min::
+own folder under ``build/signoff/``. The sign-off command reported itself as
+``signoff 1.6d``. It exited 0 after 4 h 51 min::
 
   signoff: step cell_writer-build passed 11:52:11
   signoff: step cell_writer_eco-build passed 11:58:45
