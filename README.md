@@ -132,7 +132,8 @@ signoff-config-eco-03) in the working checkout. The release run of 1.2 gave
 1.2).
 
 CI runs its three groups side by side and took 9 min 3 s in a fresh clone of
-commit `c9d807b` with nothing else running, against 22 min for 1.1.
+commit `c9d807b` with nothing else running, against 22 min for 1.1, and
+10 min 34 s for commit `101a263` on the machine of the 1.2 release run.
 
 `make signoff` builds the four revisions, runs the own checks on each final
 layout, checks that the layouts of 1.2 rebuild unchanged
