@@ -684,7 +684,7 @@ is more than 3% of its period.
      - 1,111.0
    * - Setup uncertainty
      - -33.3
-     - -32.1
+     - -33.3
      - -33.3
    * - Clock skew
      - -40.0
@@ -700,11 +700,11 @@ is more than 3% of its period.
      - -24.0
    * - Left for clock-to-output, logic and wire, derated
      - 882.7
-     - 953.4
+     - 952.2
      - 993.7
    * - The same without the 5% derate (/ 1.05)
      - 840.7
-     - 908.0
+     - 906.9
      - 946.4
    * - LVT ``SDFHx1`` clock-to-output
      - -73.0
@@ -712,19 +712,19 @@ is more than 3% of its period.
      - -73.0
    * - Logic and wire
      - 768
-     - 835
+     - 834
      - 873
 
 The RTL is therefore built for about 830 ps of logic and wire on a register to
 register path, which leaves about 40 ps in the base revision. A clock gate's
 enable needs about 50 ps more setup and sees an earlier clock, so enable paths
-are budgeted at about 780 ps. At 1 GHz a path has about 768 ps, 67 ps less
+are budgeted at about 780 ps. At 1 GHz a path has about 768 ps, 66 ps less
 than the RTL was designed for, which synthesis and layout at the new period
 must find (section 1 GHz path classes).
 
 A macro read costs 218 ps, plus 10% derate because the fake views are typical
 only, so 240 ps (estimate). A path from a tail bank's read data into the TS
-register has (953.4 - 240) / 1.05 = 679 ps, about 680 ps, of logic and wire at
+register has (952.2 - 240) / 1.05 = 678 ps of logic and wire at
 935 MHz, and (882.7 - 240) / 1.05 = 612 ps at 1 GHz. A macro input has 50 ps
 of setup plus 10%, 55 ps, which leaves its flop ample time for the hold
 buffers.
@@ -825,14 +825,14 @@ budget allows the registers 30 ps of spread around it. The inside share at
      - Inside
    * - ``arr_*`` in
      - 50%, 534.8 ps
-     - (1,069.5 - 534.8 - 32.1 - 30 - 24) / 1.05 = 427 ps from pin to skid
+     - (1,069.5 - 534.8 - 33.3 - 30 - 24) / 1.05 = 426 ps from pin to skid
        flop
    * - ``bw_*`` out
      - 35%, 374.3 ps
-     - (1,069.5 - 374.3 - 32.1 - 30) / 1.05 - 73 = 530 ps from register to pin
+     - (1,069.5 - 374.3 - 33.3 - 30) / 1.05 - 73 = 529 ps from register to pin
    * - ``lw_*`` out
      - 40%, 427.8 ps
-     - (1,069.5 - 427.8 - 32.1 - 30) / 1.05 - 73 = 479 ps from register to pin
+     - (1,069.5 - 427.8 - 33.3 - 30) / 1.05 - 73 = 478 ps from register to pin
    * - ``fr_*`` in
      - 40% of 1.25 ns, 500 ps
      - (1,250 - 500 - 37.5 - 30 - 24) / 1.05 = 627 ps from pin to flop
