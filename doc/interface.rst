@@ -275,8 +275,8 @@ starts a new packet and samples the enable again, even when the lane's previous
 packet had no end. A cell without ``arr_sop`` on a lane that has no open packet
 is dropped. A dropped cell causes no bank write and no link record, and it
 leaves the queue unchanged. The first cell of a dropped packet takes a skid
-buffer entry for one cycle before it is discarded, so each dropped packet can
-hold ``arr_ready`` of its lane at 0 for one cycle.
+buffer entry and is discarded in the cycle after it reaches the head of its
+lane. A configuration cell takes no entry.
 
 Queue order
 ~~~~~~~~~~~
