@@ -340,7 +340,9 @@ A record leaves on link lane *i*, where *i* is the lane of the cell that is
 written to slot 0 of the new block. The records of one queue leave in the
 order of the chain. A later block's record leaves in a later cycle, or in the
 same cycle on a higher lane, and its ``lw_prev`` equals the ``lw_next`` of the
-record before it. Up to eight records can leave in one cycle.
+record before it. Up to eight records can leave in one cycle. In one cycle the
+groups take the next pointers in the order of their lowest lanes, so the
+records of one cycle need not be in pointer order by lane.
 
 ``lw_count`` counts cells that have issued, not cells that have been written.
 The order between a block's link record and the bank writes of its cells is
