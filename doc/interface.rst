@@ -690,7 +690,8 @@ unchanged (run signoff-1ghz-01).
      - 7.409
      - workload
      - Each lane sends eight-cell packets to uniformly random queues, with a
-       cell offered in every cycle
+       cell offered in every cycle. The testbench supplies every pointer value
+       once, in random order.
    * - Cells a cycle, printed as ``FIGURE cells_per_cycle_banks8``
      - 8.0
      - 8.000
