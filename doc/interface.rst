@@ -385,11 +385,20 @@ it.
 writer holds and that no cell has taken yet, in the prefetch queue and in the
 pointer window, and it is at most 1,080. ``fr_request`` is set when the level
 falls below the low mark, cleared when the level rises above the high mark, and
-held otherwise. The level is compared in the core, and the result reaches the
-port through a synchronizer, so ``fr_request`` follows the level within two
-``clk_core`` cycles and four ``clk_dq`` cycles. It is a request and not a
-condition. You may send words whenever ``fr_ready`` is 1, whatever
-``fr_request`` shows.
+held otherwise. It is a request and not a condition. You may send words
+whenever ``fr_ready`` is 1, whatever ``fr_request`` shows.
+
+The level is compared in the core, and the result reaches the port through a
+synchronizer. The core counts a word only once its write pointer has crossed
+through a synchronizer of its own. ``fr_request`` therefore changes within
+six ``clk_core`` cycles and five ``clk_dq`` cycles of the edge that transfers
+the refill word that causes the change, and within two ``clk_core`` cycles and
+four ``clk_dq`` cycles of the edge at which the link record that causes it is
+sampled or the configuration cell that sets a mark is transferred. Both bounds
+allow each synchronizer one cycle more to resolve.
+
+Words reach the pointer window in pairs, so a single word waits in the
+prefetch queue until the next one is transferred.
 
 
 Configuration
