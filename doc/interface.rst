@@ -752,6 +752,7 @@ Three bounds hold under contention, and the testbench checks each of them:
   entries of its tail bank in use is written within 24 ``clk_core`` cycles
   of its transfer (run one_bank; 15 cycles were measured).
 * Idle fill. With no cells arriving, the writer takes refill words however
-  they are spaced until it holds exactly 1,080 pointers, 256 words in the
-  prefetch queue and 56 pointers in the window, and only then holds
-  ``fr_ready`` at 0 (run starve).
+  they are spaced until the prefetch queue holds 256 words and the pointer
+  window has no room for eight more pointers, 1,080 - (*B* mod 8) pointers in
+  all, where *B* is the number of blocks taken since the last core reset, and
+  only then holds ``fr_ready`` at 0. Run starve checks it with *B* = 0.
