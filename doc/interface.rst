@@ -743,14 +743,24 @@ supplies each pointer value once and never offers a block again. The runs
 that recycle blocks through a model of the dequeue side are described in the
 specification, section Block recycling.
 
-Three bounds hold under contention, and the testbench checks each of them:
+Three bounds hold under contention:
 
 * Fairness at a buffer bank. While two lanes each send every cell to the same
   buffer bank, neither lane's bank writes run more than two ahead of the
   other's until the other lane has written all its cells (run bank_share).
-* Wait for a write-back entry. A cell whose group finds all six write-back
-  entries of its tail bank in use is written within 24 ``clk_core`` cycles
-  of its transfer (run one_bank; 15 cycles were measured).
+* Wait for a write-back entry. A group that finds all six write-back entries
+  of its tail bank in use issues within 55 ``clk_core`` cycles of the first
+  cycle in which it waits, as long as the groups of that bank do not also wait
+  for router credits or pointers (specification, section Tail state). A cell
+  that arrives on a lane with no earlier cell is then written within 63
+  cycles of its transfer. When six lanes stream 32-cell packets into six
+  queues of one tail bank and the other two lanes send one-cell packets to
+  other queues of that bank, the one-cell packets were written within 32
+  cycles of their transfer and the stream cells within 39 at
+  ``BANK_QUEUE_DEPTH`` 1, and within 21 and 20 cycles at depth 4 (run
+  probe-01). The testbench holds the one cell of each round of run one_bank
+  that waits for an entry to 24 cycles, its own limit for that traffic (15
+  cycles were measured).
 * Idle fill. With no cells arriving, the writer takes refill words however
   they are spaced until the prefetch queue holds 256 words and the pointer
   window has no room for eight more pointers, 1,080 - (*B* mod 8) pointers in

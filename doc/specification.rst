@@ -218,7 +218,25 @@ and has not issued again. The lookup of a waiting group is no hit.
 
 When a group waits for an entry in bank *t*, the queue of that bank's oldest
 entry may not issue until that entry has been written and freed, and the freed
-entry goes to the group that has waited longest. This bounds the wait.
+entry goes to the group that has waited longest. The head of a stopped queue
+waits from its stop, and once its entry is freed it needs a new one.
+
+These rules bound the wait. Only the heads of the other seven lanes can have
+waited longer than a given group, and each of them takes at most one freed
+entry before its lane's next head, which starts to wait later. The group
+therefore takes at most the eighth entry freed after its wait starts. The first
+is freed by the sixth cycle after the start, because the stop takes effect two
+cycles after it, the stopped queue's last group is in RD, TS and AL for the
+next three, and its entry is chosen and then written in the two cycles after.
+Each later entry is freed by the seventh cycle after the issue that took the
+one before, because the bank is full again and the next stop takes effect
+three cycles after that issue. An earlier head that issues on a hit takes the
+bank's read for one cycle but no entry. The wait is therefore at most
+6 + 7 x 7 = 55 cycles, as long as the bank's groups have their router credits
+and the window has pointers. The bound does not depend on
+``BANK_QUEUE_DEPTH``, but a depth of 1 makes credits run short more often when
+cells meet in a buffer bank, which lengthens the waits measured in the
+interface specification, section Performance.
 
 After a core reset the banks are cleared in 32 cycles, one address a cycle in
 all eight banks, and ``arr_ready`` stays low until then.
