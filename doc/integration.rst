@@ -133,8 +133,9 @@ matches bank writes to queues by address in any order, keeps each queue's tail
 block until a link record names its successor, and offers on the refill
 interface only blocks that are free. It should also answer ``fr_request``
 quickly enough. At full load the reset low mark leaves the dequeue side about
-17 ``clk_core`` cycles to answer, as the specification, section Sizes, derives.
-If your dequeue side takes longer, raise the low mark with a configuration cell.
+9 ``clk_core`` cycles at 935 MHz from ``fr_request`` rising to its first word,
+as the specification, section Sizes, derives. If your dequeue side takes
+longer, raise the low mark with a configuration cell.
 
 
 Speed grades

@@ -325,12 +325,28 @@ cycle and four cells a block the writer needs 2 blocks a cycle, 2 x 935 MHz =
 writer takes up to eight blocks in one cycle (eight one-cell groups that each
 open a block), which the window covers for 56 / 8 = 7 cycles.
 
-The reset low mark of 64 pointers covers the refill loop. From the level
-crossing the mark, ``fr_request`` reaches the port within about 7 core cycles,
-the word's write and the crossing of the write pointer take about 5, and the
-read about 3, so about 15 ``clk_core`` cycles pass, in which the writer uses
-about 30 pointers at 2 a cycle. That leaves the dequeue side about 17 cycles to
-answer at full load (estimate).
+The reset low mark of 64 pointers covers the refill loop at full load, two
+blocks a cycle. No group issues unless the window holds eight pointers beyond
+the worst case of the groups in RD, TS and AL, 8 + 3 x 2 = 14 pointers with an
+eight-cell group in each, and a single word left in the prefetch queue cannot
+reach the window without its pair. Of the 63 pointers held when the level
+crosses the mark, 63 - 14 - 4 = 45 can therefore be used, which last 22.5
+cycles. With synchronizers that resolve at once, ``fr_request`` rises up to
+two ``clk_core`` and three ``clk_dq`` cycles after the crossing, 5.5 cycles at
+935 MHz. From the dequeue side's first word, the second word, the crossing of
+the write pointer, the pair read and the window's update take up to two
+``clk_dq`` and six ``clk_core`` cycles more, 8.3 cycles. That leaves the
+dequeue side about 9 ``clk_core`` cycles at 935 MHz (22.5 - 5.5 - 8.3 = 8.7)
+from ``fr_request`` rising to its first word, if it then sends a word in every
+``clk_dq`` cycle.
+
+With one queue on all eight lanes and such a refill side, the writer kept
+8.000 cells a cycle with an answer of up to 9 ``clk_dq`` cycles (10.5
+``clk_core`` cycles), counted from the first edge that samples ``fr_request``
+at 1 to the edge that transfers the first word. Answers of 10, 12, 14 and 18
+``clk_dq`` cycles gave 7.95, 7.89 to 7.92, 7.81 to 7.82 and 7.75 to 7.76
+cells a cycle, with no cell lost, at every ``BANK_QUEUE_DEPTH`` (run
+probe-01). For a slower dequeue side, raise the low mark.
 
 Depth study
 ~~~~~~~~~~~
