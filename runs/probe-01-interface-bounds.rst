@@ -16,8 +16,8 @@ the documents now state the rules that it keeps.
 The figures below come from ``tests/run_bounds_probe.sh`` on the RTL of commit
 ``8e5fd00``, at 1.0695 ns unless a period is named. The script builds
 ``tests/bounds_probe.sv``, a directed driver around ``cell_writer``, at each
-``BANK_QUEUE_DEPTH`` from 1 to 4 and runs 159 cases, eight at a time, in 7
-minutes. The probe measures and prints figures only. It is not part of the
+``BANK_QUEUE_DEPTH`` from 1 to 4, side by side, and runs 175 cases, eight at
+a time, in 4 minutes. The probe measures and prints figures only. It is not part of the
 testbench, CI or ``make signoff``, and it checks nothing.
 
 Wait for a write-back entry
@@ -35,7 +35,7 @@ transfers the cell to the edge at which its bank write is sampled::
   probe entry: depth 1 period 1.0695 streams 6 bank 6 seed 2 cycles 20000
   probe entry: one-cell cells 1865, max latency 32, over 8 cycles 1865
   probe entry: stream cells 90649, max latency 39, over 8 cycles 11076
-  probe entry: transferred 92514 written 92514
+  probe entry: transferred 92514 written 92514, longest wait in issue 23 cycles
 
 ====================  ===========  ==================  ===============
 Depth                 Streams      One-cell, cycles    Streams, cycles
@@ -50,8 +50,20 @@ Depth                 Streams      One-cell, cycles    Streams, cycles
 No cell was lost in any case. The derivation in the specification, section
 Tail state, bounds the wait of a group at 55 cycles, 63 from the transfer of a
 cell on an empty lane. The probe's worst one-cell packet took 33 cycles, 25
-beyond the 8 of an uncontested cell, so this traffic reaches less than half
-the bound. No traffic that reaches it was searched for.
+beyond the 8 of an uncontested cell. The longest run of cycles in which a
+lane's head waited in issue (the ``held`` register of ``cw_issue``) was 25.
+
+A random case then looked for longer waits. Every lane sends packets of 1, 1,
+1, 2, 4, 8 or 32 cells, chosen at random, to random queues of tail bank 6, or
+of banks 6 and 7, with 0 to 3 idle cycles between packets, for 20,000 cycles,
+at depths 1 and 4 with four seeds each::
+
+  probe stress: depth 1 period 1.0695 banks 1 seed 4 cycles 20000: longest wait in issue 28 cycles, max latency 46
+
+The longest wait in issue was 28 cycles at depth 1 and 25 at depth 4 with one
+bank, 25 and 22 with two. Cells that also waited behind earlier cells of their
+lane took up to 48 cycles from transfer. No case came near 55 cycles, and no
+traffic built to reach the bound was tried.
 
 Answer time of the dequeue side
 -------------------------------
@@ -143,8 +155,9 @@ recomputed with 33.3 ps: 834 ps of logic and wire on a register path and
 Not checked
 -----------
 
-- No traffic was searched for that reaches the 55-cycle bound of the entry
-  wait, and the bound leaves out groups that also wait for router credits.
+- No traffic built to reach the 55-cycle bound of the entry wait was tried;
+  the random case reached 28 cycles. The bound leaves out groups that also
+  wait for router credits or pointers.
 - The probe's first build counted two words that moved before the resets had
   reached the design's registers at time zero, so the first idle fill showed
   1,084 pointers. The probe now offers words only after its reset sequence.

@@ -62,4 +62,4 @@ release-03,2026-12-21,70dbd27 (clean clone),signoff,1111,31.3,0,8.7,,0,15120,994
 release-eco-03,2026-12-21,70dbd27 (clean clone),signoff,1069.5,15.6,0,8.7,,0,15120,99445,"same make signoff: 935 MHz SIGNOFF PASS (30 passed; 75 min); record 19 of 19; frozen 9 of 9 with the M8, V8 and M9 shapes"
 release-1ghz-02,2026-12-21,70dbd27 (clean clone),signoff,1000,13.4,0,9.5,,0,15264,100926,"same make signoff: 1 GHz grade SIGNOFF PASS (30 passed; 74 min); record 19 of 19; drop 2.36% VSS (estimate)"
 release-config-eco-01,2026-12-21,70dbd27 (clean clone),signoff,1069.5,10.5,0,8.7,,0,15164,99935,"same make signoff: configuration stepping SIGNOFF PASS (30 passed; 69 min); record 19 of 19; frozen 9 of 9; layout and patched synthesis equal to config-eco-01.md5; make signoff exit 0 in 4 h 51 min"
-probe-01,2026-12-21,8e5fd00 (RTL unchanged),probe,1069.5,,,,,,,,"tests/run_bounds_probe.sh, 159 directed cases at depths 1 to 4 (7 min): entry wait at most 32 cycles (depth 1) and 21 (depth 4) for one-cell packets, 39 and 20 for streams; full rate with a refill answer of up to 9 clk_dq cycles; idle fill 1,080 - (B mod 8); record to fr_request rise 4.82 ns, word to fall 10.00 ns at most"
+probe-01,2026-12-21,8e5fd00 (RTL unchanged),probe,1069.5,,,,,,,,"tests/run_bounds_probe.sh, 175 directed cases at depths 1 to 4 (4 min): entry wait at most 32 cycles (depth 1) and 21 (depth 4) for one-cell packets, 39 and 20 for streams; longest wait in issue 28 cycles in random one-bank traffic against the derived 55; full rate with a refill answer of up to 9 clk_dq cycles; idle fill 1,080 - (B mod 8); record to fr_request rise 4.82 ns, word to fall 10.00 ns at most"

@@ -54,6 +54,7 @@ module bounds_probe;
   int seed = 1;
   int streams = 6;
   int bank = 6;
+  int banks = 1;
   int answer = 8;
   int k_cells = 0;
   int trials = 40;
@@ -256,7 +257,45 @@ module bounds_probe;
              seed, traffic_cycles);
     $display("probe entry: one-cell cells %0d, max latency %0d, over 8 cycles %0d", kind_count[1], max_latency[1], late_count[1]);
     $display("probe entry: stream cells %0d, max latency %0d, over 8 cycles %0d", kind_count[0], max_latency[0], late_count[0]);
-    $display("probe entry: transferred %0d written %0d", transferred, written);
+    $display("probe entry: transferred %0d written %0d, longest wait in issue %0d cycles", transferred, written,
+             held_streak_max);
+  endtask
+
+  // Longest run of cycles in which a lane's head waits in issue
+  int held_streak[8];
+  int held_streak_max = 0;
+
+  always @(posedge clk_core) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (dut.u_enqueue_core.u_issue.held[lane]) begin
+        held_streak[lane]++;
+        if (held_streak[lane] > held_streak_max) held_streak_max = held_streak[lane];
+      end else begin
+        held_streak[lane] = 0;
+      end
+    end
+  end
+
+  // Random packets from every lane into a few tail banks
+  task automatic run_stress();
+    int lengths[7] = '{1, 1, 1, 2, 4, 8, 32};
+    longint start;
+    refill = "always";
+    reset_all();
+    start = core_cycle + 4;
+    for (int lane = 0; lane < 8; lane++) begin
+      longint next = start + lane;
+      while (next < start + traffic_cycles) begin
+        int length = lengths[$urandom_range(6)];
+        int queue = 8 * $urandom_range(31) + bank + $urandom_range(banks - 1);
+        for (int n = 0; n < length; n++) add_cell(lane, queue % 256, n == 0, n == length - 1, (n == 0) ? next : 0, 0);
+        next += length + $urandom_range(3);
+      end
+    end
+    repeat (traffic_cycles + 2000) @(posedge clk_core);
+    $display("probe stress: depth %0d period %.4f banks %0d seed %0d cycles %0d: longest wait in issue %0d cycles, max latency %0d",
+             DEPTH, period_ns, banks, seed, traffic_cycles, held_streak_max, max_latency[0]);
+    $display("probe stress: transferred %0d written %0d", transferred, written);
   endtask
 
   // One queue on every lane while the refill side answers late
@@ -364,6 +403,7 @@ module bounds_probe;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("streams=%d", streams));
     void'($value$plusargs("bank=%d", bank));
+    void'($value$plusargs("banks=%d", banks));
     void'($value$plusargs("answer=%d", answer));
     void'($value$plusargs("k=%d", k_cells));
     void'($value$plusargs("trials=%d", trials));
@@ -371,6 +411,7 @@ module bounds_probe;
     void'($urandom(seed));
     case (mode)
       "entry": run_entry();
+      "stress": run_stress();
       "answer": run_answer();
       "idle": run_idle();
       "pair": run_pair();

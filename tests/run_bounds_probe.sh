@@ -7,13 +7,17 @@ cd "$root" || exit 1
 build=${PROBE_BUILD:-build/probe}
 mkdir -p "$build/logs" || exit 1
 
-# Build the probe at each bank queue depth
+# Build the probe at each bank queue depth, side by side
 sources=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 sources+=(rtl/macros/*.sv "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" tests/bounds_probe.sv)
 for depth in 1 2 3 4; do
   echo "run_bounds_probe: building depth $depth"
-  if ! verilator --binary --timing -Wno-fatal -j 4 --top-module bounds_probe -GDEPTH=$depth --timescale 1ns/1ps \
-      --Mdir "$build/obj_d$depth" -o probe "${sources[@]}" > "$build/logs/build_d$depth.log" 2>&1; then
+  verilator --binary --timing -Wno-fatal -j 3 --top-module bounds_probe -GDEPTH=$depth --timescale 1ns/1ps \
+    --Mdir "$build/obj_d$depth" -o probe "${sources[@]}" > "$build/logs/build_d$depth.log" 2>&1 &
+done
+wait
+for depth in 1 2 3 4; do
+  if [ ! -x "$build/obj_d$depth/probe" ] || grep -q '%Error' "$build/logs/build_d$depth.log"; then
     tail -20 "$build/logs/build_d$depth.log"
     echo "run_bounds_probe: build of depth $depth failed" >&2
     exit 1
@@ -31,6 +35,13 @@ for depth in 1 2 3 4; do
   for answer in 6 8 9 10 12 14 18; do
     for phase in 110 377 612 903; do
       cases+=("answer_d${depth}_a${answer}_p${phase} $depth +mode=answer +answer=$answer +phase_ps=$phase")
+    done
+  done
+done
+for depth in 1 4; do
+  for banks in 1 2; do
+    for seed in 1 2 3 4; do
+      cases+=("stress_d${depth}_b${banks}_${seed} $depth +mode=stress +banks=$banks +seed=$seed +cycles=20000")
     done
   done
 done

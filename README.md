@@ -170,9 +170,9 @@ Open:
   script (`duplicates`), because sharing it would change the released round's
   inputs.
 - The wait for a write-back entry is bounded at 55 cycles by derivation
-  (specification, section Tail state). The probe's one-cell packets waited
-  at most 25 cycles beyond an uncontested cell's 8 (run probe-01), and no
-  traffic that reaches the bound was searched for. The testbench's own limit in `one_bank` is 24 cycles on that run's
+  (specification, section Tail state). In the probe's cases no head waited
+  in issue longer than 28 cycles (run probe-01), and no traffic built to
+  reach the bound was tried. The testbench's own limit in `one_bank` is 24 cycles on that run's
   traffic, which is not the bound.
 - The stepping's testbench runs its new cases at the end of the `config` run,
   since the sign-off command allows a bench twelve runs. An 8'hC5 data cell
@@ -205,7 +205,7 @@ You need these tools on the path:
 | `make handoff`, `make eco-handoff`, `make 1ghz-handoff` | GDS, LEF, Liberty and SPEF by corner, netlist and stand-alone SDC by mode and corner of each revision under `build/handoff/`, read back against the outline and port budgets |
 | `make signoff` | All four revisions to GDS, the own checks on each, the checksums of the layouts of 1.2, a whole sign-off run of each one after the other, and power by class (`scripts/signoff.sh`; 4 h 51 min for four revisions in the 1.2 release run) |
 | `make mutant-proof` | The proof that the surviving mutant changes no output (outside CI) |
-| `tests/run_bounds_probe.sh` | The directed cases behind the bounds and figures of the interface specification, section Performance, and of the specification, section Sizes, at each bank queue depth (outside CI, about 7 minutes; it prints figures and checks nothing) |
+| `tests/run_bounds_probe.sh` | The directed cases behind the bounds and figures of the interface specification, section Performance, and of the specification, section Sizes, at each bank queue depth (outside CI, about 4 minutes; it prints figures and checks nothing) |
 | `make floorplan-picture` | The floorplan picture above, from the routed base |
 
 `build/` holds every result and is never committed. The design is flat, so no
